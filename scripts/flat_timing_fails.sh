@@ -41,6 +41,7 @@ done
 
 run_case tests/cases/flat_missing_spef.sh scripts/flat_timing.tcl "^FAIL  inputs: SPEF of xtc_estimator"
 run_case tests/cases/flat_swapped_spef.sh scripts/flat_timing.tcl "^FAIL  parasitics: the SPEF files could not be joined"
+run_case tests/cases/flat_dropped_net.sh scripts/flat_timing.tcl "^FAIL  parasitics: [1-9][0-9]* wired drivers without"
 run_case tests/cases/flat_wrong_netlist.sh scripts/flat_timing.tcl "^FAIL  link: u_estimator"
 run_case tests/cases/flat_ideal_clocks.sh scripts/clock_table.tcl "^FAIL  clock_table: clocks are ideal"
 

@@ -48,7 +48,7 @@ set clocks [flat_setting FLAT_CLOCKS propagated {propagated ideal}]
 set out [flat_setting FLAT_OUT ""]
 set platform [flat_setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set python [flat_setting PYTHON_EXE python3]
-set unannotated_max [flat_setting FLAT_UNANNOTATED_MAX 20]
+set unannotated_max [flat_setting FLAT_UNANNOTATED_MAX 0]
 set levels {xtc_top xtc_slice xtc_estimator}
 set netlists {}
 set spefs {}
@@ -145,13 +145,47 @@ if {[llength $flat_failures]} {
   exit 1
 }
 
+# Rename top nets that share a name with an instance
+# The SPEF reader takes NAME:N as pin N of the instance NAME, so such a net would lose its wire, as the top's clock
+# delay chains did before their nets got a suffix. The net is renamed here and in the joined SPEF.
+if {$parasitics ne "none"} {
+  puts "-- parasitics"
+  set renames {}
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {[sta::find_instance $name] eq "NULL"} {
+      continue
+    }
+    if {![regexp {^[A-Za-z0-9_]+$} $name]} {
+      flat_give_up parasitics "net $name shares a name with an instance and cannot be renamed"
+    }
+    set new ${name}_net
+    while {[sta::find_net $new] ne "NULL" || [sta::find_instance $new] ne "NULL"} {
+      append new _
+    }
+    set pins [get_pins -of_objects $net]
+    make_net $new
+    foreach pin $pins {
+      disconnect_pin $name $pin
+      connect_pin $new $pin
+    }
+    delete_net $name
+    lappend renames $name $new
+  }
+  set file [open $out/renamed_nets.txt w]
+  foreach {name new} $renames {
+    puts $file "$name $new"
+  }
+  close $file
+  puts "Renamed [expr {[llength $renames] / 2}] top nets that share a name with an instance, list in $out/renamed_nets.txt"
+}
+
 # Join the levels' parasitics into one flat SPEF
 # It is read before the constraints, so that the SDC picks its mean-arrival register from extracted clock arrivals.
 # OpenSTA keeps only one side of a net that crosses a partition port when each level is read with -path, so the
 # port nets are joined here and the result is read once.
 if {$parasitics ne "none"} {
-  puts "-- parasitics"
-  set arguments [list $out/flat_$corner.spef [dict get $spefs xtc_top]]
+  set arguments [list --renames $out/renamed_nets.txt $out/flat_$corner.spef [dict get $spefs xtc_top]]
   dict for {instance module} $partitions {
     lappend arguments $instance=[dict get $spefs $module]
   }
@@ -206,12 +240,37 @@ if {$parasitics ne "none"} {
   set file [open $out/unannotated.txt w]
   puts $file $annotation
   close $file
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
+        -> missing listed partial]} {
     flat_give_up parasitics "the annotation report could not be read"
   }
-  set detail "$missing drivers without parasitics and $partial partly without, at most $unannotated_max, list in $out/unannotated.txt"
-  if {$missing + $partial > $unannotated_max} {
+
+  # Set apart the drivers on no net
+  # The tree's dummy loads (clkload*) leave their outputs open. Such a pin drives no wire, so the SPEF has nothing
+  # for it and its delay does not depend on parasitics. Every other driver must be annotated.
+  set open_outputs 0
+  set wired {}
+  foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+      incr open_outputs
+    } else {
+      lappend wired $name
+    }
+  }
+  if {[llength $wired] != $missing - $open_outputs} {
+    flat_give_up parasitics "the annotation report lists [expr {[llength $wired] + $open_outputs}] drivers, not $missing"
+  }
+  set detail "[llength $wired] wired drivers without parasitics and $partial partly without, at most $unannotated_max,\
+    $open_outputs on no net set apart, list in $out/unannotated.txt"
+  if {[llength $wired] + $partial > $unannotated_max} {
+    if {[llength $wired]} {
+      append detail ", such as [join [lrange $wired 0 2] {, }]"
+    }
     flat_fail parasitics $detail
   } else {
     puts "pass  parasitics: $detail"

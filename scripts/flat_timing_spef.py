@@ -158,13 +158,14 @@ def partition_nets(path, top_units, delimiter):
     return port_nets, inner
 
 
-def partition_inner(path, instance, divider):
+def partition_inner(path, instance, divider, junctions):
     """Yield the partition's inner nets with every name under the instance."""
     header, units, names, ports, lines, first = load(path)
     prefix = instance + divider
 
     def node(token):
-        return prefix + flat_name(resolve(token, names, path), divider)
+        token = resolve(token, names, path)
+        return junctions.get(token) or prefix + flat_name(token, divider)
 
     for name, conn, caps, resistors, start in nets(lines, first, path):
         if any(words[0] == "*P" for words in conn):
@@ -175,13 +176,32 @@ def partition_inner(path, instance, divider):
         yield node(name), conn, caps, resistors
 
 
+def read_renames(path):
+    renames = {}
+    with open(path, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2 or words[0] in renames:
+                raise SpefError(f"{path}:{number}: expected one net and its new name, found: {line.strip()}")
+            renames[words[0]] = words[1]
+    return renames
+
+
 def main(argv):
-    if len(argv) < 4:
-        print("usage: flat_timing_spef.py OUT.spef TOP.spef INSTANCE=PARTITION.spef ...", file=sys.stderr)
+    arguments = argv[1:]
+    renames = {}
+    if len(arguments) >= 2 and arguments[0] == "--renames":
+        renames = read_renames(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        print("usage: flat_timing_spef.py [--renames FILE] OUT.spef TOP.spef INSTANCE=PARTITION.spef ...",
+              file=sys.stderr)
         return 2
-    out_path, top_path = argv[1], argv[2]
+    out_path, top_path = arguments[0], arguments[1]
     instances = {}
-    for entry in argv[3:]:
+    for entry in arguments[2:]:
         instance, _, path = entry.partition("=")
         if not instance or not path:
             raise SpefError(f"argument {entry!r} is not INSTANCE=FILE")
@@ -199,9 +219,29 @@ def main(argv):
         port_nets[path], inner = partition_nets(path, units, delimiter)
         print(f"flat_timing_spef: {path}: {len(port_nets[path])} port nets, {inner} inner nets")
 
+    # Name the node where each partition port meets the top
+    # The node belongs to the port's net inside the instance, so that coupling capacitors of other nets that name
+    # the port find it too.
+    junctions = {}
+    for instance, path in instances.items():
+        junctions[instance] = {pin: f"{instance}{divider}{flat_name(inner[0], divider)}{delimiter}900000000"
+                               for pin, inner in port_nets[path].items()}
+
+    # Map a node of the top to its flat name
+    # A renamed net keeps its internal nodes under the new name, and a pin of a partition becomes its junction.
+    def top_node(token):
+        token = resolve(token, names, top_path)
+        owner, separator, suffix = token.rpartition(delimiter)
+        if separator and owner in junctions and suffix in junctions[owner]:
+            return junctions[owner][suffix]
+        if separator and owner in renames and suffix.isdigit():
+            return f"{renames[owner]}{delimiter}{suffix}"
+        return token
+
     # Write the header and the top's ports
     used = {instance: set() for instance in instances}
-    counts = {"top": 0, "joined": 0, "inner": 0, "alone": 0}
+    counts = {"top": 0, "joined": 0, "inner": 0, "alone": 0, "renamed": 0}
+    found = set()
     with open(out_path, "w", encoding="utf-8") as out:
         for line in header:
             out.write(line if line.endswith("\n") else line + "\n")
@@ -213,23 +253,23 @@ def main(argv):
         # Join each top net with the port nets of the partitions it reaches
         for name, conn, caps, resistors, start in nets(lines, first, top_path):
             name = resolve(name, names, top_path)
-            rename = {}
+            if name in renames:
+                found.add(name)
+                name = renames[name]
+                counts["renamed"] += 1
             kept = []
             joins = []
             for words in conn:
                 words = [resolve(words[1], names, top_path) if i == 1 else word for i, word in enumerate(words)]
                 instance, _, pin = words[1].partition(delimiter)
                 if words[0] == "*I" and instance in instances:
-                    junction = f"{name}{delimiter}{900000000 + len(joins)}"
-                    rename[words[1]] = junction
-                    joins.append((instance, pin, junction))
+                    joins.append((instance, pin))
                 else:
                     kept.append(words)
-            caps = [[rename.get(resolve(word, names, top_path), resolve(word, names, top_path))
-                     if i < len(entry) - 1 else word for i, word in enumerate(entry)] for entry in caps]
-            resistors = [[rename.get(resolve(word, names, top_path), resolve(word, names, top_path))
-                          if i < 2 else word for i, word in enumerate(entry)] for entry in resistors]
-            for instance, pin, junction in joins:
+            caps = [[top_node(word) if i < len(entry) - 1 else word for i, word in enumerate(entry)]
+                    for entry in caps]
+            resistors = [[top_node(word) if i < 2 else word for i, word in enumerate(entry)] for entry in resistors]
+            for instance, pin in joins:
                 path = instances[instance]
                 if pin not in port_nets[path]:
                     raise SpefError(f"{path}: no net on port {pin}, which {top_path} joins at {instance}")
@@ -240,7 +280,7 @@ def main(argv):
                 prefix = instance + divider
 
                 def node(token):
-                    return junction if token == pin else prefix + flat_name(token, divider)
+                    return junctions[instance].get(token) or prefix + flat_name(token, divider)
 
                 kept += [[node(word) if i == 1 else word for i, word in enumerate(words)]
                          for words in inner_conn if words[0] == "*I"]
@@ -254,17 +294,16 @@ def main(argv):
 
         # Write the partitions' inner nets, and port nets that no top net reaches
         for instance, path in instances.items():
-            for name, conn, caps, resistors in partition_inner(path, instance, divider):
+            for name, conn, caps, resistors in partition_inner(path, instance, divider, junctions[instance]):
                 write_net(out, name, conn, caps, resistors)
                 counts["inner"] += 1
             prefix = instance + divider
             for pin, (inner_name, conn, caps, resistors) in sorted(port_nets[path].items()):
                 if pin in used[instance]:
                     continue
-                junction = f"{prefix}{flat_name(inner_name, divider)}{delimiter}900000000"
 
                 def node(token):
-                    return junction if token == pin else prefix + flat_name(token, divider)
+                    return junctions[instance].get(token) or prefix + flat_name(token, divider)
 
                 conn = [[node(word) if i == 1 else word for i, word in enumerate(words)]
                         for words in conn if words[0] == "*I"]
@@ -274,8 +313,12 @@ def main(argv):
                 counts["alone"] += 1
                 print(f"flat_timing_spef: note: {instance}{delimiter}{pin} is reached by no net of {top_path}")
 
+        # Name the renamed nets that the top's SPEF leaves out
+        for net in sorted(set(renames) - found):
+            print(f"flat_timing_spef: note: renamed net {net} has no parasitics in {top_path}")
+
     print(f"flat_timing_spef: wrote {out_path}: {counts['top']} top nets with {counts['joined']} partition ports"
-          f" joined, {counts['inner']} inner nets, {counts['alone']} port nets alone,"
+          f" joined, {counts['inner']} inner nets, {counts['alone']} port nets alone, {counts['renamed']} renamed,"
           f" {time.time() - started:.0f} s")
     return 0
 

@@ -31,6 +31,28 @@ proc chain_flops {index} {
 
 read_db $::env(SCAN_DB)
 
+# Rename nets that share a name with an instance
+# Verilator refuses a net and an instance of one name in a module, as the top's clock delay chains had before their
+# nets got a suffix, so each such net gets one in the netlist.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new ${name}_net
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  if {![$net rename $new]} {
+    puts "Error: net $name could not be renamed to $new"
+    exit 1
+  }
+  incr renamed
+}
+puts "Renamed $renamed nets that share a name with an instance"
+
 # Apply a deliberate fault from a test case
 if {[info exists ::env(SCAN_EDIT)] && $::env(SCAN_EDIT) ne ""} {
   puts "Scan netlist: applying $::env(SCAN_EDIT)"
