@@ -16,10 +16,7 @@ LEVELS := $(PARTITIONS) xtc_top
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Abstracts come from the routed partitions (3_place or 4_cts for an early top)
-# The top of the first full pass was built against the estimator's view after
-# its clock tree, because the estimator's detailed routing ran two hours.
 ABSTRACT_FROM ?= 6_final
-ABSTRACT_FROM_xtc_estimator ?= 4_cts
 abstract_from = $(or $(ABSTRACT_FROM_$(1)),$(ABSTRACT_FROM))
 ABSTRACT_CORNERS := slow typical fast
 

@@ -26,7 +26,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 # One tree for every sink. With insertion delay on, the builder puts the clock
 # gates of the memories on a tree of their own and delays the register tree by
 # about 80 ps to match it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+#
+# Leaf clusters of at most 16 sinks within 20 um. The builder's own choice, 20
+# sinks within 50 um, gave leaf nets that the router ran on M2 and M3 (the
+# clock layer range binds only the nets above the leaves), 6 clock pins at
+# 81.6 ps of slew at the typical corner (limit 60) and 121 ps of skew after
+# routing, where the placement estimate had balanced the tree.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 \
+                  -sink_clustering_max_diameter 20 -repair_clock_nets -no_insertion_delay
 
 # Global routing
 # Repair after global routing re-routes after every move, which at this size
