@@ -19,6 +19,11 @@ set_timing_derate -late 1.05 -net_delay
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Scan enable is tied low in functional mode. The flow reads this file with it free, so that shift paths get hold repair.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable switches only under the shift clock, which sign-off times at 10 ns in shift mode. The flow keeps it
+  # free for hold repair and cuts its setup paths at the functional period, which would otherwise hold setup repair
+  # on some 3,000 scan enable pins at -300 ps.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drive inputs and load outputs

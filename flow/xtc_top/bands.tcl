@@ -56,7 +56,8 @@ proc distance {x y box} {
 # Put every cell that placement or repair added in a band into that band
 # The detailed placer keeps cells outside a group out of every fence, and new
 # buffers join no group. One over a partition, as buffers on long nets are,
-# joins the nearest band and is legalized there. One in a channel stays free.
+# stays free, so that the detailed placer moves it to the nearest channel,
+# where it still splits the net on its way down to the partition's pins.
 proc join_bands {} {
   set block [ord::get_db_block]
   set boxes [partition_boxes]
@@ -83,7 +84,7 @@ proc join_bands {} {
         }
       }
     }
-    if {$nearest_distance == 0 || $over_partition} {
+    if {$nearest_distance == 0 && !$over_partition} {
       [lindex [$nearest getGroups] 0] addInst $inst
       incr joined
     }

@@ -75,7 +75,8 @@ proc mean_latency {clock} {
 
 # Put a chain of buffers in front of some loads of a net
 # The loads move to the chain's last net. Buffers are placed at the given
-# point, and the detailed placer legalizes them later.
+# point, and the detailed placer legalizes them later. A net named like an
+# instance reads in SPEF as that instance's pin, so the nets get a suffix.
 proc delay_loads {net loads count name location} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -83,7 +84,7 @@ proc delay_loads {net loads count name location} {
   for {set i 0} {$i < $count} {incr i} {
     set index [incr ::clock_delay_count]
     set buffer [odb::dbInst_create $block $master ${name}_$index]
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -115,6 +116,72 @@ proc delay_to_target {loads target measure name location} {
   return $added
 }
 
+# Mean latency of the core-clock flops on one leaf net, in ps
+proc leaf_latency {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} {
+      continue
+    }
+    set total [expr {$total + [pin_latency $pin clk]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# Delay the early leaves of the core tree to the late ones
+# The builder's H-tree spans the bands around the partitions with branches of
+# five and six levels and some of over 200 um, and its leaves came 361 to 495
+# ps from the clock pin at the placement estimate. A chain of buffers in front
+# of each early leaf buffer brings it to within 15 ps of the leaves' 90th
+# percentile: 450 to 490 ps after 623 buffers on the first pass's placement.
+# Chains grow by about half of what is missing in each round, since a chain's
+# delay depends on where its buffers land.
+proc balance_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]] && [leaf_latency $net] ne ""} {
+      lappend leaves $net
+    }
+  }
+  set latencies [lsort -real [lmap net $leaves {leaf_latency $net}]]
+  set target [lindex $latencies [expr {[llength $latencies] * 9 / 10}]]
+  puts [format "Clock: %d leaves from %.1f to %.1f ps, target %.1f ps" [llength $leaves] \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set moved 0
+    foreach net $leaves {
+      set late [expr {$target - [leaf_latency $net]}]
+      if {$late < 15.0} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set input [$driver findITerm A]
+      set location [lmap value [lrange [$input getAvgXY] 1 2] {ord::dbu_to_microns $value}]
+      set count [expr {max(1, int($late / 60.0))}]
+      delay_loads [$input getNet] [list $input] $count [$driver getName]_delay $location
+      incr added $count
+      incr moved
+    }
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set latencies [lmap net $leaves {leaf_latency $net}]
+  puts [format "Clock: leaves from %.1f to %.1f ps after %d buffers" \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $added]
+}
+
 # Balance the partitions and the AXI clock against the top's core flops
 # Each partition's flops should meet the top's mean latency, which the tree
 # builder aims at through the views' clock tree delay, and buffers in front of
@@ -124,6 +191,7 @@ proc delay_to_target {loads target measure name location} {
 proc balance_clocks {} {
   set block [ord::get_db_block]
   set ::clock_delay_count 0
+  balance_leaves
   set target [mean_latency clk]
   puts [format "Clock: core flops of the top at %.1f ps" $target]
 
@@ -154,11 +222,17 @@ proc balance_clocks {} {
   }
 }
 
-# Allow hold repair more buffers than the flow's default of 20% of instances
-# Every one of the top's 1,000 or so inputs may arrive with the mean clock, and
-# each needs about 50 ps of delay to meet hold at its port register. The
-# repair stopped at 3,809 buffers (RSZ-0060) with 2,307 endpoints to go.
+# Repair slew and capacitance ahead of setup, and allow hold repair more buffers
+# The nets from the north band's bus stops run down the channels to the
+# partitions' pins. Once the fences are released, their buffers can stay in the
+# channels, and the routed top of the first pass had up to 850 ps of slew on
+# them. Hold repair may add more than the flow's default of 20% of instances,
+# since every one of the top's 1,000 or so inputs may arrive with the mean
+# clock. It stopped at 3,809 buffers (RSZ-0060) with 2,307 endpoints to go.
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
+  if {"-hold" ni $args} {
+    repair_design_helper
+  }
   flow_repair_timing_helper -max_buffer_percent 60 {*}$args
 }

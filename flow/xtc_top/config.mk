@@ -42,6 +42,14 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/xtc_top/resize.tcl
 # Buffers on the long nets over the partitions move to the bands
 export DETAIL_PLACEMENT_ARGS = -max_displacement {200 80}
 
+# Clock tree
+# Leaf clusters of at most 16 flops within 20 um. With the builder's own
+# choice, 20 flops within 50 um, the top's own flops were 154 ps apart in flat
+# timing, and the late port registers needed most of the 5,076 hold buffers.
+# The clock script then balances the leaves.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 \
+                  -sink_clustering_max_diameter 20 -repair_clock_nets
+
 # Global routing
 # Repair after global routing re-routes after every move, and the flow's free
 # scan_en gives it thousands of shift-mode setup paths at the functional
