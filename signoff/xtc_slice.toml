@@ -54,3 +54,11 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 # Power of the top's workload at this instance
 [power]
 workload = "test=workload"
+
+# Slice bench of the pattern port
+# Sets and adds that arrive during the clear after reset, and a second add that meets a pending one, cannot reach
+# a slice from the top's ports, so the top's bench leaves that logic untested.
+[[extra_bench]]
+top = "xtc_slice_tb"
+files = ["tb/xtc_slice_tb.sv"]
+plusargs = ["+test=pattern_port_slice"]

@@ -2090,7 +2090,53 @@ module xtc_top_tb;
     progress($sformatf("STATUS after the pass: %h", status));
     clear_status();
     cycles(300);
+
+    held_add_pass();
     stop_traffic();
+  endtask
+
+  // Hold the first add of a pass back with early frames for 140 to 200 cycles, well inside the 256-cycle timeout,
+  // and then let the phase reach its address. The add must still be written back. Frames every 32 words keep the
+  // phase below 32, so the window words 70 and 71 at P = 72 are not read until the frames stop.
+  task automatic held_add_pass();
+    logic [31:0] status;
+    longint start;
+    longint seen;
+    longint released;
+    progress("an add held back by early frames for 140 to 200 cycles, then read, is written back");
+    set_period(71);
+    clear_status();
+    frame_every = 32;
+    cycles(100);
+    start_pass(1'b0, 70, 0);
+    feed_random_sweep(300, SWEEP_CLEAN, 0);
+    wait_monitor_empty();
+    mirror_pattern_adds();
+
+    // Find the acceptance of the first add, to slice 0 memory 0
+    start = cyc;
+    do begin
+      read_status(status);
+    end while (!status[8] && cyc - start < 2000);
+    seen = cyc;
+    if (!status[8]) fail($sformatf("no add pending at slice 0 memory 0 after the sweep (STATUS %h)", status));
+
+    // Stop the frames at a phase 0 at least 64 cycles later, so that word 70 is read about 74 cycles after that
+    while (cyc < seen + 64 || phase_prev != 0) core_tick();
+    frame_every = 0;
+    released = cyc;
+    read_status(status);
+    if (!status[8]) fail($sformatf("add at slice 0 memory 0 no longer pending when the frames stop (STATUS %h)", status));
+    progress($sformatf("frames stopped %0d cycles after the add was seen pending", released - seen));
+
+    wait_pass_end(3000);
+    mirror_pattern_commit();
+    read_status(status);
+    if (status[18]) fail($sformatf("PAT_TIMEOUT_DROP set by an add read within 256 cycles (STATUS %h)", status));
+    if (status[17]) fail($sformatf("PAT_RANGE_DROP set by adds below P (STATUS %h)", status));
+    if (!status[16]) fail("FRAME_MISALIGN not set after early frames");
+    clear_status();
+    cycles(3 * 72);
   endtask
 
   task automatic play_pattern_file();
