@@ -9,7 +9,7 @@ gds = "build/xtc_top/results/asap7/xtc_top/base/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/xtc_top_func.sdc"]
+sdc = ["constraints/xtc_top_func.sdc", "constraints/xtc_top_func_partitions.sdc"]
 corners = ["SS", "TT", "FF"]
 
 [[mode]]

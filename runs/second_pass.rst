@@ -1,0 +1,119 @@
+=============
+Second pass
+=============
+
+The second pass rebuilt both partitions from global placement (the estimator
+from its floorplan) and the top from synthesis, on the frozen RTL of commit
+1bf78f5 with the flow of commit e3e5762. The memories have a typical-only
+timing view, so every timing figure that involves a memory pin is an
+estimate.
+
+Hold repair with delay cells
+============================
+
+The platform's ``*xp*`` pattern in ``DONT_USE_CELLS`` also bars the ``HB``
+delay cells, so the first pass repaired hold with ``BUFx2`` chains. The repair
+after the tree now frees ``HB1xp67`` to ``HB4xp67`` for its hold pass only.
+``HB4xp67`` gives 29.6 ps against 12.1 ps for a ``BUFx2`` (fast corner,
+lightest load) for 1.4 times its area.
+
+.. list-table:: Hold buffers on the routed partitions, share of standard cell area
+   :header-rows: 1
+
+   * - Level
+     - First pass
+     - Second pass
+   * - slice
+     - 6.41%
+     - 3.69% (1,044 cells)
+   * - estimator
+     - 9.68%
+     - 6.92% (2,701 cells)
+
+The second-pass shares were read from each ``6_final.odb`` by summing the
+area of the cells named ``hold*``.
+
+Slice
+=====
+
+Every ``scan_out`` now has a buffer of its own. The slice routed with no DRC
+violation, and ``signoff run signoff/xtc_slice.toml`` passed every check that
+applies::
+
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   ...
+  SIGNOFF PASS xtc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +15.4 ps and hold +11.2 ps at every mode and corner. The flops'
+clock arrivals spread by 33 ps (slow corner, flow extraction).
+
+The slice's own mutants are caught by a slice-level bench
+(``tb/xtc_slice_tb.sv``, an ``[[extra_bench]]``) that sends sets and adds
+during the clear after reset and meets a pending add with a second one. No
+sequence at the top's ports can do either, because the register file refuses
+a pattern operation while any slice is busy and the estimator waits for each
+add's completion. With it the check catches 29 of 30 mutants (96.7%, bar
+85%). The top's bench alone catches 25 of 30 (83.3%), and only that figure
+binds at a release.
+
+Estimator
+=========
+
+Three changes went into the estimator:
+
+- M5 straps every 2.7 um instead of 5.4 um. The static drop fell from 0.70%
+  (VDD) and 0.76% (VSS) to 0.38% and 0.48%, against the partition's 0.5%.
+- Leaf clusters of at most 16 flops within 20 um, in place of the tree
+  builder's 20 flops within 50 um.
+- Delay cells for hold, as above.
+
+It routed with one violation left after the last iteration of detailed
+routing, a short on M4 between the net into a bank 3 memory input and the
+memory's obstruction. Sign-off, against the first pass:
+
+.. list-table:: Estimator sign-off, first and second pass
+   :header-rows: 1
+
+   * - Item
+     - First pass
+     - Second pass
+   * - setup, SS
+     - -3.5 ps, 1 endpoint
+     - +20.0 ps
+   * - hold, FF
+     - -61.5 ps, 246 endpoints
+     - -49.2 ps, 123 endpoints
+   * - hold, TT
+     - -34.0 ps, 87 endpoints
+     - -35.5 ps, 13 endpoints
+   * - hold, SS
+     - -5.9 ps, 1 endpoint
+     - -16.8 ps, 1 endpoint
+   * - port register skew, SS
+     - 97.6 ps, 39 of 302 over 47 ps
+     - 67.4 ps, 44 of 301 over 47 ps
+   * - clock-pin slew, TT
+     - 81.6 ps on 6 pins
+     - 78.4 ps on 3 pins
+   * - static drop, VDD and VSS
+     - 0.70%, 0.76%
+     - 0.38%, 0.48%
+   * - routing
+     - clean
+     - 1 short (M4)
+
+The latest flops hang below ``clkbuf_2_2_0_clk``, whose net also carries
+the four bank clock gates that the clock script hangs two levels above their
+leaves. The gates stand 35 um apart, so the net carries 36 to 44 fF, and
+routed, the next level's buffers see up to 126 ps of slew at their inputs::
+
+     8   35.8   20.6   27.9   97.0 ^ clkbuf_2_2_0_clk/Y (BUFx24_ASAP7_75t_L)
+               126.3   37.2  134.2 ^ clkbuf_4_11_0_clk/A (BUFx24_ASAP7_75t_L)
+     9   24.6   28.5   46.5  180.7 ^ clkbuf_4_11_0_clk/Y (BUFx24_ASAP7_75t_L)
+
+The flops under that branch come about 60 ps after the rest, which is both the
+port register skew and the worst hold paths (launched on another branch,
+captured through ``clkbuf_4_9_0_clk``). The placement estimate had the same
+tree at 211 to 273 ps, so the tree builder did not see it. The next step is a
+buffer of their own for the memory gates, one level higher, so that the
+branch keeps only its buffers' load.
