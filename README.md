@@ -17,35 +17,36 @@ The picture shows the routed `xtc_top` (drawn by `make picture` from its
 slices as blue blocks, and the top's own cells in the south, north, east and
 west bands and the channels.
 
-**Status: first full pass, RTL frozen. Not signed off.** The slice and the
-estimator have been routed to GDS from the RTL of commit 1bf78f5, which is
-frozen (see "RTL freeze" in the implementation plan), and run through the
-sign-off command in full. The top was routed to GDS with no DRC violation in
-the last hour of the session (its flow report reads setup -300 ps at 2,914
-endpoints with `scan_en` left free, most of them the shift-mode `scan_en`
-paths at the functional period, and 191 hold endpoints); its sign-off run was
-not made, and flat timing and the clock table ran once (`runs/first_full_pass.rst`). The memories have a typical-only timing view, so every timing figure
-that involves a memory pin is an estimate. What is open is listed below and in
-`signoff/pending`.
+**Status: second pass, RTL frozen. `xtc_slice` is signed off; the estimator
+and the top are not.** All levels are built from the RTL of commit 1bf78f5,
+which is frozen (see "RTL freeze" in the implementation plan). In the second
+pass the slice passed a full `signoff run` (SIGNOFF PASS, commit 84ea2aa). The
+estimator's run still fails hold at the fast corner, port register skew and
+one routing short. The top was being rebuilt on the second pass's partitions
+when this was written; the picture and the top's figures below are those of
+the first pass. The memories have a typical-only timing view, so every timing
+figure that involves a memory pin is an estimate. What is open is listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit named
-there. The run records are in `runs/`.
+there. The run records are in `runs/` (`first_full_pass.rst`,
+`second_pass.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 473a943 |
+| throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 84ea2aa |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | bench `workload`, same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +12.1 ps (sign-off, routed); estimator -3.5 ps at one endpoint (sign-off, routed); top not reached (see below) | `signoff run` of each partition, 473a943 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +13.4 ps (sign-off, routed); estimator -61.5 ps at FF on 246 endpoints, -34.0 ps at TT on 87, -5.9 ps at SS on 1 (sign-off, routed; no repair after global routing); top not reached | same runs |
-| insertion delay, pin to any sink | at most 600 ps | 496.0 ps to the latest core-clock flop at SS (first flat run, which fails its parasitics check) | `scripts/flat_timing.tcl`, `runs/clock_table_slow.rst`, 96329e0 |
-| skew across all core-clock flops | at most 100 ps | 171.7 ps at SS (324.4 to 496.0 ps), 142.8 ps at FF; not met | same run |
-| hold buffers | under 10% of cell area | slice 6.41%, estimator 9.68% (routed); top not measured | `make targets`, 473a943 |
-| SLVT cells | at most 28% | 0% in both partitions (the flow maps to LVT and RVT only) | `make targets`, 473a943 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps; estimator +20.0 ps (sign-off, routed, second pass); top not yet run through sign-off | `signoff run` of each partition, 84ea2aa and 254eb10 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator -49.2 ps at FF on 123 endpoints, -35.5 ps at TT on 13, -16.8 ps at SS on 1 (second pass) | same runs |
+| insertion delay, pin to any sink | at most 600 ps | 496.0 ps to the latest core-clock flop at SS (first pass, flat timing) | `runs/clock_table_slow.rst`, 96329e0 |
+| skew across all core-clock flops | at most 100 ps | 171.7 ps at SS (first pass); not met | same run |
+| hold buffers | under 10% of cell area | slice 3.69%, estimator 6.92% (second pass, routed, cells named `hold*`); top 11.17% after its tree (second pass, `4_cts.odb`) | `6_final.odb` of each partition and the top's `4_cts.odb`, e44e02e |
+| SLVT cells | at most 28% | 0% (the flow maps to LVT and RVT only) | `make targets`, 473a943 |
 | starting utilization | slice 54%, estimator 52% | slice 54.3%, estimator 52.5% | `make targets` on the placed databases, 473a943 |
 | channels between partitions | at most 12 um | 8.1 to 8.4 um | `scripts/check_floorplan.tcl` on the placed top, 473a943 |
-| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice within 0.5% (sign-off `ir`, ideal supplies at its M5 pins); estimator 0.70% (VDD) and 0.76% (VSS), over its 0.5%; top not reached | partition sign-off runs |
+| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice within 0.5%; estimator 0.38% (VDD) and 0.48% (VSS) (sign-off `ir`, second pass); top not reached | partition sign-off runs, 84ea2aa and 254eb10 |
 | die outline | about 2 to 1 | 310.662 x 156.06 um, 1.99 to 1 | top floorplan, 9637d78 |
 | cells | slice 20,000, estimator 19,000, top 10,000 planned | synthesis: slice 20,436, estimator 29,383, top 9,573 (memories and partitions as one cell each; the estimator is 55% over its plan) | `make synth`, f488431 |
 
@@ -56,42 +57,39 @@ Closed:
   (`doc/plan.rst`), the review table (`doc/design_review.rst`) and the
   integration guide (`doc/integration.rst`).
 - The bit-exact reference model (`model/`) and the self-checking top-level
-  testbench (`tb/`), ten runs. Mutants: 26 of 30 caught over all modules by
-  `signoff run signoff/xtc_top.toml --only mutants` (bar 85%), 19 of 20 in
-  control logic. Coverage 98.97% of lines and
-  99.01% of branches.
+  testbench (`tb/`), ten runs, and a slice-level bench for the pattern port.
+  Mutants: 26 of 30 caught over all modules at the top (bar 85%), 29 of 30 on
+  the slice with its own bench. Coverage 98.97% of lines and 99.01% of
+  branches.
 - The RTL of all three levels at full size, frozen at commit 1bf78f5.
-- The outline: partitions 137 um tall, die 310.662 x 156.06 um (about 2 to 1).
-- Clock trees, routing, fill and GDS of `xtc_slice` and `xtc_estimator`, and
-  a full `signoff run` of each (`runs/first_full_pass.rst`).
-- The project's own scripts are written and each is seen to fail on bad
-  inputs: the scan shift simulation (passes on the routed slice and
-  estimator), the four-state reset simulation (passes), flat timing, the clock
-  table and the targets (flat timing and the clock table have run only on
-  placed trial views, the targets on the partitions).
+- `xtc_slice`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks that
+  apply).
+- `xtc_estimator`: routed to GDS; drop, port buffers, setup, DRC, LVS,
+  equivalence, crossings, coverage, mutants and the gate-level bench pass.
+- Scan: the shift simulation passes on the routed slice (6 chains of 265) and
+  estimator (8 chains of 289), and on the first pass's top with both
+  partitions (42 chains, 11,858 flops).
+- Flat timing annotates every wired driver (the first pass's 528 unannotated
+  drivers were the tree's dummy loads, which drive no net, and 27 delay-chain
+  nets named like their buffers, now renamed in the flow).
 
 Open (each is listed in `signoff/pending` where the sign-off command judges it):
-- `xtc_top`: routed to GDS at the end of the session, not yet run through
-  `signoff run`. Before that: synthesized, placed and given its clock tree, balanced so that every partition's flops and the `axi_clk` flops lie within 11 ps of the core flops' mean of 432 ps (slow corner, placement parasitics). Global routing overflowed in the north band (40, then 15 overflows after its congestion iterations, `runs/first_full_pass.rst`) and routed with M2 to M6 reduced by only 5%; a taller north band is the lasting fix.
-- Flat timing ran once and fails its parasitics check, setup across partition
-  ports (-523 ps at SS) and hold at FF; the clock spread is 171.7 ps against
-  100 ps. The top's sign-off run, its hold buffers, channels and IR drop, and
-  its scan shift simulation (which did not compile) are still to be made.
-- `xtc_slice`: two chain ends without a port buffer (`electrical`), and 24 of
-  30 of the slice's own mutants caught (bar 85%). The stitching script now
-  gives every `scan_out` a buffer of its own (checked on a trial placement of
-  the slice: six buffers, floorplan check and scan shift simulation pass); the
-  routed layouts of this pass were built before that.
-- `xtc_estimator`: hold misses after routing (FF -61.5 ps on 246 endpoints) and one setup miss of 3.5 ps, for an ECO; 39 of 302 port registers more than 47 ps from their mean clock arrival and 6 clock pins over the 60 ps slew limit (`clocks`); static IR drop of 0.70% and 0.76% against its 0.5% (`ir`); the same two unbuffered chain ends as the slice.
-- The top's abstract of the estimator was written after its clock tree, not
-  from its routed database, because the estimator's routing stage took 97
-  minutes on 4 threads. `Makefile` names this (`ABSTRACT_FROM_xtc_estimator`).
-- Hold buffers: the estimator is at 9.68% of its cell area, close to the 10%
-  limit, and the top's tree added 5,076 hold buffers for its 1,000 or so
-  inputs, whose minimum delay is 0 against the mean clock. Delay cells, which
-  the platform bars, are the next step.
+- `xtc_estimator`: hold after routing (-49.2 ps at FF on 123 endpoints) and
+  port register skew (67.4 ps against 47 ps), both from one late branch of the
+  tree whose net also carries the four bank clock gates; clock-pin slew of
+  78.4 ps on 3 pins; one M4 short at a bank input. A buffer of its own for the
+  memory gates is the next step (`runs/second_pass.rst`). The flow's ECO stage
+  on the routed database is not in place: a trial broke the wiring of
+  untouched nets in incremental detailed routing.
+- `xtc_top`: the second pass's route, its sign-off run, flat timing, the
+  clock table and the targets on it. On the first pass flat timing failed
+  setup by 523 ps on the pattern and coefficient nets into the slices, which
+  had no buffers in the channels, and the clock spread was 171.7 ps. The top's
+  hold buffers are 11.17% of its own cell area after its tree, since about
+  2,900 port registers and chain hops need hold delay.
+- The slice's own bench catches only 25 of 30 mutants (83.3%); the 29 of 30
+  count on the slice-level bench, which does not count at a release.
 - Size: the estimator is 55% over its planned 19,000 cells.
-- Nothing is signed off.
 
 ## Tools
 
