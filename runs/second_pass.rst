@@ -114,6 +114,50 @@ routed, the next level's buffers see up to 126 ps of slew at their inputs::
 The flops under that branch come about 60 ps after the rest, which is both the
 port register skew and the worst hold paths (launched on another branch,
 captured through ``clkbuf_4_9_0_clk``). The placement estimate had the same
-tree at 211 to 273 ps, so the tree builder did not see it. The next step is a
-buffer of their own for the memory gates, one level higher, so that the
-branch keeps only its buffers' load.
+tree at 211 to 273 ps, so the tree builder did not see it.
+
+A trial from the same placement gave the memory gates a ``BUFx12f`` of their
+own, hung one level higher, so that the branch kept only its buffers' load.
+Its placement estimate narrowed to 220 to 268 ps, but routed, sign-off's hold
+got worse at the fast corner (-65.7 ps on 114 endpoints, now at
+``u_pattern/waiting[5]``), with 69 endpoints at TT and 11 at SS. The change
+was not kept. The estimate and the routed tree differ by more than the tree's
+own spread, so hold has to be repaired on the routed database with extracted
+parasitics. An ECO stage that repairs hold there and routes only the changed
+nets broke the wiring of untouched nets in detailed routing (733,241
+violations in its first iteration); one that routes the whole level again
+after the repair is on trial.
+
+Top clock tree
+==============
+
+On the first pass, flat timing put the top's own flops 154 ps apart, where the
+placement estimate after the tree had 115 ps. The tree builder's H-tree spans
+the bands around the partitions, with branches of five and six buffers and
+some of over 200 um, so its leaves came 361 to 470 ps from the clock pin. The
+clock script now puts a chain of ``BUFx4`` in front of each early leaf buffer
+until the leaf comes within 15 ps of the leaves' 90th percentile, before it
+balances the partitions and ``axi_clk`` against the core flops' mean::
+
+  Clock: 197 leaves from 360.9 to 469.6 ps, target 457.0 ps
+  Clock: leaves from 442.0 to 502.4 ps after 573 buffers
+  Clock: core flops of the top at 461.4 ps
+  Clock: u_estimator flops at 469.3 ps after 3 buffers
+  Clock: u_slice0 flops at 469.6 ps after 5 buffers
+  Clock: u_slice3 flops at 452.1 ps after 4 buffers
+  Clock: AXI flops at 452.8 ps after 14 buffers
+
+Slew repair now runs after the tree, once the band fences are released, and a
+buffer that repair puts over a partition stays out of the bands, so that the
+detailed placer moves it into the nearest channel, where it still splits the
+long nets from the north band's bus stops down to the partitions' pins (the
+first pass routed 850 ps of slew on them). The flow also cuts setup from
+``scan_en``, which sign-off times in shift mode only: setup repair after the
+tree then worked on 45 endpoints, the worst of them the partitions' scan inputs,
+instead of 3,071 ``scan_en`` pins. The hold repair, with delay cells, added
+2,777 cells, 11.17% of the top's own cell area, for about 2,900 endpoints:
+port registers whose inputs may change with the mean clock, and chain hops.
+
+Global routing with M2 to M6 reduced by 5%, as on the first pass, left 61 overflows,
+36 of them on M6, and the flow's estimate after its incremental route then
+stopped the run (EST-0005). With all of M4 and M6 it routed with none.

@@ -22,9 +22,11 @@ and the top are not.** All levels are built from the RTL of commit 1bf78f5,
 which is frozen (see "RTL freeze" in the implementation plan). In the second
 pass the slice passed a full `signoff run` (SIGNOFF PASS, commit 84ea2aa). The
 estimator's run still fails hold at the fast corner, port register skew and
-one routing short. The top was being rebuilt on the second pass's partitions
-when this was written; the picture and the top's figures below are those of
-the first pass. The memories have a typical-only timing view, so every timing
+one routing short. The top was rebuilt on the second pass's partitions through
+its clock tree and global routing (no overflow), and its detailed routing had
+not finished when this was written (100 violations after nine iterations, commit
+798a7a5); the picture and the top's figures below are those of the first
+pass. The memories have a typical-only timing view, so every timing
 figure that involves a memory pin is an estimate. What is open is listed below
 and in `signoff/pending`.
 
@@ -81,8 +83,11 @@ Open (each is listed in `signoff/pending` where the sign-off command judges it):
   memory gates is the next step (`runs/second_pass.rst`). The flow's ECO stage
   on the routed database is not in place: a trial broke the wiring of
   untouched nets in incremental detailed routing.
-- `xtc_top`: the second pass's route, its sign-off run, flat timing, the
-  clock table and the targets on it. On the first pass flat timing failed
+- `xtc_top`: the second pass's detailed routing, its sign-off run, flat
+  timing, the clock table and the targets on it. The detailed router spends
+  its ninth iteration on one worker in the south band between the estimator
+  and slice 0, where the hold buffers, the leaves' delay chains and the
+  channel buffers meet the slice's 128 input pins. On the first pass flat timing failed
   setup by 523 ps on the pattern and coefficient nets into the slices, which
   had no buffers in the channels, and the clock spread was 171.7 ps. The top's
   hold buffers are 11.17% of its own cell area after its tree, since about
