@@ -85,9 +85,9 @@ Open (each is listed in `signoff/pending` where the sign-off command judges it):
   untouched nets in incremental detailed routing.
 - `xtc_top`: the second pass's detailed routing, its sign-off run, flat
   timing, the clock table and the targets on it. The detailed router spends
-  its ninth iteration on one worker in the south band between the estimator
-  and slice 0, where the hold buffers, the leaves' delay chains and the
-  channel buffers meet the slice's 128 input pins. On the first pass flat timing failed
+  its ninth iteration on one worker; 132 of the 133 violations of its fifth
+  iteration lie in the south band between x = 80 and 120 um, below the
+  channel between the estimator and slice 0. On the first pass flat timing failed
   setup by 523 ps on the pattern and coefficient nets into the slices, which
   had no buffers in the channels, and the clock spread was 171.7 ps. The top's
   hold buffers are 11.17% of its own cell area after its tree, since about
