@@ -11,6 +11,12 @@ BUILD := $(CURDIR)/build
 PARTITIONS := xtc_slice xtc_estimator
 LEVELS := $(PARTITIONS) xtc_top
 
+# Levels whose routed database gets a timing ECO before the finishing stage
+# The estimator's routed clock tree differs from the placement estimate by more
+# than its own spread, so its hold is repaired again on extracted parasitics.
+ECO_LEVELS := xtc_estimator
+routed = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
+
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets
 # DONT_USE_CELLS itself, so only the command line can add to it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -34,7 +40,7 @@ floorplan_files = $(addprefix flow/common/,scan_swap.tcl pins.tcl macros.tcl pac
 global_files = $(addprefix flow/common/,scan_stitch.tcl package.tcl supplies.tcl) $(wildcard flow/$(1)/bands.tcl)
 cts_files = flow/common/macro_clock.tcl
 
-.PHONY: all synth floorplan place cts route final abstract ci clean signoff
+.PHONY: all synth floorplan place cts route eco final abstract ci clean signoff
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -42,6 +48,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
+eco: $(addprefix eco-,$(ECO_LEVELS))
 final: $(addprefix final-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
@@ -72,6 +79,8 @@ $(2)-$(1): $(3)
 endef
 
 # Stages of every level
+# A routing run writes 5_route.odb, which the ECO stage replaces, so it drops
+# the ECO stamp before it starts.
 # $(1) level, $(2) further inputs of its floorplan
 define level_rules
 $(call stage_rule,$(1),synth,,synth,$(call orfs,$(1)) clean_synth do-yosys-canonicalize do-yosys,)
@@ -79,8 +88,11 @@ $(call stage_rule,$(1),floorplan,synth-$(1) $(2),floorplan,$(call orfs,$(1)) do-
 $(call stage_rule,$(1),global,floorplan-$(1),place,$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(call stamps,$(1))/floorplan $(call global_files,$(1)))
 $(call stage_rule,$(1),place,global-$(1),place,$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(call stamps,$(1))/global $(call global_files,$(1)))
 $(call stage_rule,$(1),cts,place-$(1),cts,$(call orfs,$(1)) do-cts,$(call stamps,$(1))/place $(cts_files))
-$(call stage_rule,$(1),route,cts-$(1),grt route,$(call orfs,$(1)) do-route,$(call stamps,$(1))/cts)
-$(call stage_rule,$(1),final,route-$(1),final,$(call orfs,$(1)) do-finish do-gds,$(call stamps,$(1))/route)
+$(call stage_rule,$(1),route,cts-$(1),grt route,rm -f $(call stamps,$(1))/eco && $(call orfs,$(1)) do-route,$(call stamps,$(1))/cts)
+$(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),eco,route-$(1),grt route,\
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=route_eco,\
+	$(call stamps,$(1))/route flow/common/route_eco.tcl))
+$(call stage_rule,$(1),final,$(call routed,$(1))-$(1),final,$(call orfs,$(1)) do-finish do-gds,$(call stamps,$(1))/$(call routed,$(1)))
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),)))

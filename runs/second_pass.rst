@@ -161,3 +161,43 @@ port registers whose inputs may change with the mean clock, and chain hops.
 Global routing with M2 to M6 reduced by 5%, as on the first pass, left 61 overflows,
 36 of them on M6, and the flow's estimate after its incremental route then
 stopped the run (EST-0005). With all of M4 and M6 it routed with none.
+
+Estimator ECO on the routed database
+====================================
+
+The ECO stage (``flow/common/route_eco.tcl``, between routing and the
+finishing stage, for the estimator only) extracts the routed estimator with the
+sign-off rules and via resistances, reads the SPEF for the slow and the fast
+corner, repairs hold with the delay cells at a 10 ps margin and then setup,
+legalizes only the new cells, and routes the whole level again. Its first
+version routed only the changed nets after an incremental global route, and
+detailed routing then broke the wiring of untouched nets (733,241 violations
+in its first iteration). On the second pass's estimator, run from a scratch
+copy of the build with the same script, the repair added 169 cells
+(165 ``HB4xp67``, 17.1 um2); the new route took 84 minutes on four threads and
+ended with no violation. ``signoff run --only slack,clocks,routing`` on the
+result:
+
+.. list-table:: Estimator sign-off after the ECO (trial, not yet built by make)
+   :header-rows: 1
+
+   * - Item
+     - Routed
+     - After the ECO
+   * - hold, FF
+     - -49.2 ps, 123 endpoints
+     - -5.3 ps, 1 endpoint
+   * - hold, TT and SS
+     - -35.5 ps (13), -16.8 ps (1)
+     - met
+   * - setup, SS
+     - +20.0 ps
+     - met
+   * - port register skew, SS
+     - 67.4 ps
+     - 65.8 ps
+   * - routing
+     - 1 short
+     - clean
+
+The port register skew stays, since the ECO does not touch the tree.

@@ -1,0 +1,232 @@
+# Timing ECO on the routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set start [clock seconds]
+
+# Read the routed database before the finishing stage
+# The stage writes 5_route.odb and never reads it, so a rerun repeats exactly.
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Extract with the sign-off rules and via resistances, for both corners
+# The database keeps no parasitics and its own via resistances, so the
+# finishing stage and sign-off extract from the same state as before.
+proc read_extracted_parasitics {spef} {
+  global block tech
+  set saved {}
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8} {
+    set via [$tech findLayer $layer]
+    lappend saved $via [$via getResistance]
+    $via setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  $block destroyParasitics [$block getNets]
+  foreach {via ohms} $saved {
+    $via setResistance $ohms
+  }
+}
+
+# Count violating endpoints and the worst slack at each corner
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    foreach {side check} {min hold max setup} {
+      set ends [sta::find_timing_paths -path_delay $side -scenes $corner \
+        -group_path_count 1000000 -slack_max 0]
+      set worst 0.0
+      foreach end $ends {
+        set worst [expr {min($worst, [$end slack] * 1e12)}]
+      }
+      puts [format "ECO %s: %s %s worst %.1f ps, %d endpoints" $label $corner $check $worst [llength $ends]]
+    }
+  }
+}
+
+# Time the routed level with extracted parasitics
+# Parasitics are read again after the constraints, since the SDC asks for
+# clock arrivals and a later set_load only reaches nets read after it.
+set spef_before $::env(OBJECTS_DIR)/route_eco_before.spef
+read_extracted_parasitics $spef_before
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_before
+}
+set_propagated_clock [all_clocks]
+report_slack before
+report_checks -path_delay min -scenes fast -fields {capacitance slew} -digits 1
+report_checks -path_delay max -scenes slow -digits 1
+
+# Open the placement for changes
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+
+# Lock every placed cell during the repair
+# The legalizer inside repair_timing otherwise moves cells that the repair did
+# not touch.
+set cells_before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair hold with the delay cells freed
+# A margin of 10 ps covers the 6 ps that flat timing loses against the
+# level's own run, and part of what the new route moves. The platform's *xp* pattern in
+# DONT_USE_CELLS also bars the HB delay cells, so they are freed for the hold
+# pass only.
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $hold_cells
+
+# Repair setup without removing buffers
+# Buffer removal crashed the resizer on this database (signal 11 in
+# Resizer::stitchTrees), and gate cloning would move drivers of routed nets.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
+  -skip_gate_cloning -verbose
+report_slack repaired
+
+# Legalize the new and resized cells around the others
+foreach inst $locked {
+  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the new and resized cells
+set added 0
+set resized 0
+set added_area 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    set added_area [expr {$added_area + [$master getWidth] * [$master getHeight]}]
+    dict incr added_masters [$master getName]
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [$master getName]} {
+    incr resized
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+puts [format "ECO cells: %d added (%.2f um2), %d resized" $added \
+  [expr {$added_area / double($micron * $micron)}] $resized]
+if {$added} {
+  dict for {master count} $added_masters {
+    puts "ECO cells: $count $master"
+  }
+}
+
+# Remove every signal and clock wire and route the level again
+# Routing only the changed nets, after global_route -start_incremental, broke
+# the wiring of nets that the repair did not touch (733,241 violations in the
+# first iteration of detailed routing). A full route took 84 minutes on four
+# threads and left the estimator's fast-corner hold at -5.3 ps on one endpoint.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO nets: $rerouted nets to route again"
+global_route -congestion_report_file $::env(REPORTS_DIR)/route_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Route with the flow's detailed-route settings
+# The router can stop with DRT-1231 (a pin with no access point). That net
+# loses its wires, and the route runs again.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set route_args [concat -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/route_eco_maze.log $route_args]
+
+proc route_detailed {} {
+  global block route_args
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+)/([^/\s]+)} $text]
+    if {$attempt > 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match inst_name pin_name} $pins {
+      set net [[$block findInst $inst_name] findITerm $pin_name]
+      set net [$net getNet]
+      puts "ECO route: DRT-1231 at $inst_name/$pin_name, rerouting [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+route_detailed
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set antenna_rounds 1
+  if {[repair_antennas]} {
+    route_detailed
+  }
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    route_detailed
+    incr antenna_rounds
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+set report [open $::env(REPORTS_DIR)/route_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "ECO route: $violations violations after detailed routing"
+
+# Fill and connect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Time the result with fresh parasitics
+set spef_after $::env(OBJECTS_DIR)/route_eco_after.spef
+read_extracted_parasitics $spef_after
+report_slack after
+report_checks -path_delay min -scenes fast -fields {capacitance slew} -digits 1
+report_checks -path_delay max -scenes slow -digits 1
+puts "ECO done in [expr {[clock seconds] - $start}] s"
