@@ -201,3 +201,18 @@ result:
      - clean
 
 The port register skew stays, since the ECO does not touch the tree.
+
+Top routing
+===========
+
+Detailed routing of the top came down to 100 violations in nine iterations
+(8,051, 2,050, 1,786, 329, 145, 133, 117, 108, 100), and then held one worker
+of its tenth iteration for over two hours while the other seven threads stood
+idle. A second run from the same global route, with the iterations capped
+through ``DETAILED_ROUTE_END_ITERATION`` on a scratch copy, repeated the same
+counts and stopped at the same point, so the session ended without a routed
+top. 132 of the 133 violations that the fifth iteration reported lie in the
+south band between x = 80 and 120 um, below the channel between the
+estimator and slice 0. The top's sign-off run, flat timing, the
+clock table and the targets on the second pass were therefore not made.
+

@@ -22,11 +22,13 @@ and the top are not.** All levels are built from the RTL of commit 1bf78f5,
 which is frozen (see "RTL freeze" in the implementation plan). In the second
 pass the slice passed a full `signoff run` (SIGNOFF PASS, commit 84ea2aa). The
 estimator's run still fails hold at the fast corner, port register skew and
-one routing short. The top was rebuilt on the second pass's partitions through
-its clock tree and global routing (no overflow), and its detailed routing had
-not finished when this was written (100 violations after nine iterations, commit
-798a7a5); the picture and the top's figures below are those of the first
-pass. The memories have a typical-only timing view, so every timing
+one routing short; an ECO stage on its routed database, now part of the flow
+(commit 6e7ef1a), took its fast-corner hold to -5.3 ps on one endpoint in a
+trial. The top was rebuilt on the second pass's partitions through its clock
+tree and global routing (no overflow, commit 798a7a5), but its detailed
+routing did not finish: the tenth iteration, at 100 violations, held one
+worker for over two hours, and a second run stopped at the same point. The
+picture and the top's figures below are those of the first pass. The memories have a typical-only timing view, so every timing
 figure that involves a memory pin is an estimate. What is open is listed below
 and in `signoff/pending`.
 
@@ -79,15 +81,19 @@ Open (each is listed in `signoff/pending` where the sign-off command judges it):
 - `xtc_estimator`: hold after routing (-49.2 ps at FF on 123 endpoints) and
   port register skew (67.4 ps against 47 ps), both from one late branch of the
   tree whose net also carries the four bank clock gates; clock-pin slew of
-  78.4 ps on 3 pins; one M4 short at a bank input. A buffer of its own for the
-  memory gates is the next step (`runs/second_pass.rst`). The flow's ECO stage
-  on the routed database is not in place: a trial broke the wiring of
-  untouched nets in incremental detailed routing.
+  78.4 ps on 3 pins; one M4 short at a bank input. The ECO stage that `make`
+  now runs before the estimator's finishing stage repairs hold on the routed
+  database and routes the level again; in a trial from a scratch copy it left
+  fast-corner hold at -5.3 ps on one endpoint and no routing violation, but
+  the port register skew at 65.8 ps (`runs/second_pass.rst`). The estimator
+  has not yet been rebuilt through it.
 - `xtc_top`: the second pass's detailed routing, its sign-off run, flat
-  timing, the clock table and the targets on it. The detailed router spends
-  its ninth iteration on one worker; 132 of the 133 violations of its fifth
-  iteration lie in the south band between x = 80 and 120 um, below the
-  channel between the estimator and slice 0. On the first pass flat timing failed
+  timing, the clock table and the targets on it. The detailed router held one
+  worker for over two hours in its tenth iteration; 132 of the 133 violations
+  of its fifth iteration lie in the south band between x = 80 and 120 um,
+  below the channel between the estimator and slice 0, so that area needs
+  room before the next route. The top has not yet been through a full
+  `signoff run`. On the first pass flat timing failed
   setup by 523 ps on the pattern and coefficient nets into the slices, which
   had no buffers in the channels, and the clock spread was 171.7 ps. The top's
   hold buffers are 11.17% of its own cell area after its tree, since about
