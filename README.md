@@ -27,7 +27,7 @@ one routing short; an ECO stage on its routed database, now part of the flow
 trial. The top was rebuilt on the second pass's partitions through its clock
 tree and global routing (no overflow, commit 798a7a5), but its detailed
 routing did not finish: the tenth iteration, at 100 violations, held one
-worker for over two hours, and a second run stopped at the same point. The
+worker for over two hours, and a second run repeated the same counts to the same iteration and was stopped there. The
 picture and the top's figures below are those of the first pass. The memories have a typical-only timing view, so every timing
 figure that involves a memory pin is an estimate. What is open is listed below
 and in `signoff/pending`.
