@@ -210,7 +210,7 @@ Detailed routing of the top came down to 100 violations in nine iterations
 of its tenth iteration for over two hours while the other seven threads stood
 idle. A second run from the same global route, with the iterations capped
 through ``DETAILED_ROUTE_END_ITERATION`` on a scratch copy, repeated the same
-counts and still entered the tenth iteration (the cap counts from zero), where
+counts and still entered the tenth iteration (a cap of 9 lets iteration 9 run), where
 it was stopped, so the session ended without a routed top. 132 of the 133 violations that the fifth iteration reported lie in the
 south band between x = 80 and 120 um, below the channel between the
 estimator and slice 0. The top's sign-off run, flat timing, the
