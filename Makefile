@@ -14,7 +14,11 @@ LEVELS := $(PARTITIONS) xtc_top
 # Levels whose routed database gets a timing ECO before the finishing stage
 # The estimator's routed clock tree differs from the placement estimate by more
 # than its own spread, so its hold is repaired again on extracted parasitics.
-ECO_LEVELS := xtc_estimator
+# The top repairs nothing after global routing (its scan enable would hold
+# that repair), and its routed sign-off left hold misses at SS in the AXI
+# domain, 34 slew and one capacitance miss on long nets, and an output setup
+# miss, which the ECO repairs on extracted parasitics.
+ECO_LEVELS := xtc_estimator xtc_top
 routed = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets

@@ -92,16 +92,70 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# Upsize the buffers of clock nets whose buffer loads are near the slew limit
+# repair_design leaves clock nets alone. The top's routed sign-off found clock
+# leaf buffer inputs at up to 347 ps of slew against the 320 ps limit, behind
+# BUFx4 delay chains. A stronger driver on the same net moves its branch's
+# latency by a few ps; buffers are not added, so the tree keeps its depth.
+proc upsize_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        # The database keeps the escaped names that get_pins reads
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$driver eq "" || $worst < $limit} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(.)$} $master -> drive vt] || $drive >= 12} {
+      puts [format "ECO clock: %s (%s) drives %.1f ps of slew and is not upsized" [$driver getName] $master $worst]
+      continue
+    }
+    set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+    if {$stronger eq "NULL"} {
+      utl::error FLW 980 "No BUFx12f master of threshold $vt for [$driver getName]."
+    }
+    $driver swapMaster $stronger
+    incr upsized
+    puts [format "ECO clock: %s from %s to %s for %.1f ps of slew" [$driver getName] $master [$stronger getName] $worst]
+  }
+  puts "ECO clock: $upsized clock buffers upsized"
+}
+upsize_clock_drivers [expr {0.9 * 320.0}]
+
 # Repair hold with the delay cells freed
 # A margin of 15 ps covers the 6 ps that flat timing loses against the
 # level's own run and the 5.3 ps that the previous ECO route moved one
-# endpoint after a repair at 10 ps. The platform's *xp* pattern in
-# DONT_USE_CELLS also bars the HB delay cells, so they are freed for the hold
-# pass only.
+# endpoint after a repair at 10 ps. In the estimator the second route moved
+# one endpoint by 20.2 ps (from +15.0 to -5.2 ps at FF, a pattern port
+# register on a leaf whose routed wires took 90 ps at FF), so the estimator
+# repairs to 25 ps. The platform's *xp* pattern in DONT_USE_CELLS also bars
+# the HB delay cells, so they are freed for the hold pass only.
+set hold_margin [expr {$::env(DESIGN_NAME) eq "xtc_estimator" ? 25 : 15}]
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
+
+# Repair slew and capacitance again after the hold pass
+# A delay cell that the hold pass put on the estimator's scan enable tree
+# drove 467 ps of slew at SS (limit 320 ps) in its routed sign-off.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Repair setup without removing buffers
 # Buffer removal crashed the resizer on this database (signal 11 in
@@ -221,10 +275,53 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
-set report [open $::env(REPORTS_DIR)/route_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
+# Count the router's violations and route the nets in them again
+# The previous ECO route of the estimator left one M4 short between a net and
+# a memory pin. The nets named in the router's report lose their wires and
+# are routed again, up to twice; the nets around them keep theirs.
+proc drc_violations {} {
+  set report [open $::env(REPORTS_DIR)/route_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      if {[string match net:* $source]} {
+        set source [string range $source 4 end]
+      }
+      # The database keeps escaped brackets in names; try the name as given,
+      # then unescaped
+      foreach name [list $source [string map {\\ {}} $source]] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} {
+          break
+        }
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [list [regexp -all -line {^violation type} $text] $nets]
+}
+lassign [drc_violations] violations nets
 puts "ECO route: $violations violations after detailed routing"
+for {set round 1} {$violations && $round <= 2} {incr round} {
+  if {![llength $nets]} {
+    puts "ECO route: no signal net named in the violations"
+    break
+  }
+  puts "ECO route: round $round routes [llength $nets] nets again: [join [lrange $nets 0 19] { }]"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_detailed
+  lassign [drc_violations] violations nets
+  puts "ECO route: $violations violations after round $round"
+}
 
 # Fill and connect the supplies of the new cells
 filler_placement $::env(FILL_CELLS)
