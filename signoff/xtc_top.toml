@@ -111,57 +111,111 @@ reason = "the register file answers only OKAY (2'b00) or SLVERR (2'b10), so the 
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 18.740, 18.770],
-  ["M9", 61.940, 18.770],
-  ["M9", 72.740, 18.770],
-  ["M9", 115.940, 18.770],
-  ["M9", 169.940, 18.770],
-  ["M9", 213.140, 18.770],
-  ["M9", 223.940, 18.770],
-  ["M9", 267.140, 18.770],
-  ["M9", 18.740, 68.770],
-  ["M9", 61.940, 68.770],
-  ["M9", 72.740, 68.770],
-  ["M9", 115.940, 68.770],
-  ["M9", 169.940, 68.770],
-  ["M9", 213.140, 68.770],
-  ["M9", 223.940, 68.770],
-  ["M9", 267.140, 68.770],
-  ["M9", 18.740, 118.770],
-  ["M9", 61.940, 118.770],
-  ["M9", 72.740, 118.770],
-  ["M9", 115.940, 118.770],
-  ["M9", 169.940, 118.770],
-  ["M9", 213.140, 118.770],
-  ["M9", 223.940, 118.770],
-  ["M9", 267.140, 118.770]
+  ["M9", 10.640, 18.770],
+  ["M9", 16.040, 18.770],
+  ["M9", 21.440, 18.770],
+  ["M9", 64.640, 18.770],
+  ["M9", 70.040, 18.770],
+  ["M9", 75.440, 18.770],
+  ["M9", 113.240, 18.770],
+  ["M9", 118.640, 18.770],
+  ["M9", 124.040, 18.770],
+  ["M9", 161.840, 18.770],
+  ["M9", 167.240, 18.770],
+  ["M9", 172.640, 18.770],
+  ["M9", 210.440, 18.770],
+  ["M9", 215.840, 18.770],
+  ["M9", 221.240, 18.770],
+  ["M9", 264.440, 18.770],
+  ["M9", 269.840, 18.770],
+  ["M9", 275.240, 18.770],
+  ["M9", 10.640, 68.770],
+  ["M9", 16.040, 68.770],
+  ["M9", 21.440, 68.770],
+  ["M9", 64.640, 68.770],
+  ["M9", 70.040, 68.770],
+  ["M9", 75.440, 68.770],
+  ["M9", 113.240, 68.770],
+  ["M9", 118.640, 68.770],
+  ["M9", 124.040, 68.770],
+  ["M9", 161.840, 68.770],
+  ["M9", 167.240, 68.770],
+  ["M9", 172.640, 68.770],
+  ["M9", 210.440, 68.770],
+  ["M9", 215.840, 68.770],
+  ["M9", 221.240, 68.770],
+  ["M9", 264.440, 68.770],
+  ["M9", 269.840, 68.770],
+  ["M9", 275.240, 68.770],
+  ["M9", 10.640, 118.770],
+  ["M9", 16.040, 118.770],
+  ["M9", 21.440, 118.770],
+  ["M9", 64.640, 118.770],
+  ["M9", 70.040, 118.770],
+  ["M9", 75.440, 118.770],
+  ["M9", 113.240, 118.770],
+  ["M9", 118.640, 118.770],
+  ["M9", 124.040, 118.770],
+  ["M9", 161.840, 118.770],
+  ["M9", 167.240, 118.770],
+  ["M9", 172.640, 118.770],
+  ["M9", 210.440, 118.770],
+  ["M9", 215.840, 118.770],
+  ["M9", 221.240, 118.770],
+  ["M9", 264.440, 118.770],
+  ["M9", 269.840, 118.770],
+  ["M9", 275.240, 118.770]
 ]
 sources.VSS = [
   ["M9", 34.940, 43.770],
+  ["M9", 40.340, 43.770],
   ["M9", 45.740, 43.770],
   ["M9", 88.940, 43.770],
+  ["M9", 94.340, 43.770],
   ["M9", 99.740, 43.770],
+  ["M9", 137.540, 43.770],
   ["M9", 142.940, 43.770],
+  ["M9", 148.340, 43.770],
   ["M9", 186.140, 43.770],
+  ["M9", 191.540, 43.770],
   ["M9", 196.940, 43.770],
   ["M9", 240.140, 43.770],
+  ["M9", 245.540, 43.770],
+  ["M9", 288.740, 43.770],
   ["M9", 294.140, 43.770],
+  ["M9", 299.540, 43.770],
   ["M9", 34.940, 93.770],
+  ["M9", 40.340, 93.770],
   ["M9", 45.740, 93.770],
   ["M9", 88.940, 93.770],
+  ["M9", 94.340, 93.770],
   ["M9", 99.740, 93.770],
+  ["M9", 137.540, 93.770],
   ["M9", 142.940, 93.770],
+  ["M9", 148.340, 93.770],
   ["M9", 186.140, 93.770],
+  ["M9", 191.540, 93.770],
   ["M9", 196.940, 93.770],
   ["M9", 240.140, 93.770],
+  ["M9", 245.540, 93.770],
+  ["M9", 288.740, 93.770],
   ["M9", 294.140, 93.770],
+  ["M9", 299.540, 93.770],
   ["M9", 34.940, 143.770],
+  ["M9", 40.340, 143.770],
   ["M9", 45.740, 143.770],
   ["M9", 88.940, 143.770],
+  ["M9", 94.340, 143.770],
   ["M9", 99.740, 143.770],
+  ["M9", 137.540, 143.770],
   ["M9", 142.940, 143.770],
+  ["M9", 148.340, 143.770],
   ["M9", 186.140, 143.770],
+  ["M9", 191.540, 143.770],
   ["M9", 196.940, 143.770],
   ["M9", 240.140, 143.770],
-  ["M9", 294.140, 143.770]
+  ["M9", 245.540, 143.770],
+  ["M9", 288.740, 143.770],
+  ["M9", 294.140, 143.770],
+  ["M9", 299.540, 143.770]
 ]
