@@ -136,9 +136,11 @@ Power
 
 The top's mesh on M8 and M9 assumes flip-chip bumps on a 50 um grid for each
 rail, VSS half a pitch from VDD in both directions, each bump feeding the M9
-straps under its 16 um pad. Eighteen bumps of each rail then land on the block,
-which gives 24 VDD and 27 VSS feed points (``scripts/bump_sources.tcl`` writes
-them from the top's database into the sign-off configuration). The static drop limit of 3% per rail is split as
+straps under its 16 um pad. Eighteen bumps of each rail then land on the block.
+M8 and M9 both carry a strap of each rail every 5.4 um, so each pad lies over
+three straps of its rail, which gives 54 VDD and 51 VSS feed points
+(``scripts/bump_sources.tcl`` writes them from the top's database into the
+sign-off configuration). The static drop limit of 3% per rail is split as
 2.5% in the top and 0.5% in each partition, and that split assumes those bumps.
 Fewer or more distant feeds can exceed the top's share.
 

@@ -57,6 +57,19 @@ set spef_before $::env(OBJECTS_DIR)/route_eco_before.spef
 read_extracted_parasitics $spef_before
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Leave setup paths that sign-off does not time at the functional period
+# The flow reads the functional SDC with scan enable free, so that shift paths
+# get hold repair. Sign-off holds scan enable at 0 in functional mode and times
+# shift at 10 ns, and its functional mode cuts the paths into the partitions'
+# scan inputs. At the functional period these paths missed setup by up to
+# 213 ps in the top's first ECO, and the setup repair stopped on them
+# (RSZ-0062) before it reached a real miss on the reset input.
+set_false_path -setup -from [get_ports -quiet scan_en]
+set partition_scan_in [get_pins -quiet {u_slice*/scan_in* u_estimator/scan_in*}]
+if {[llength $partition_scan_in]} {
+  set_false_path -setup -to $partition_scan_in
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef_before
 }
@@ -84,6 +97,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer each input port that meets logic directly
+# Scan stitching joined a top scan input straight to the SI pin of its chain's
+# first flop, where the hold pass could not add delay (RSZ-0064, -22 ps at SS
+# in the top's first ECO) and sign-off's port buffer check failed. A BUFx2
+# beside the port now drives the port's loads.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master input_eco_[incr count]]
+    set output [odb::dbNet_create $block input_eco_${count}_net]
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getMTerm]
+      set inst [$iterm getInst]
+      $iterm disconnect
+      [$inst findITerm [$pin getName]] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "ECO ports: [$bterm getName] buffered by [$buffer getName]"
+  }
+  puts "ECO ports: $count bare inputs buffered"
+}
+buffer_bare_inputs
+
 # Repair slew and capacitance first, with a margin
 # The previous ECO route left three pins at 323.9 ps of slew at the slow
 # corner, against the library's 320 ps, since nothing repaired the electrical
@@ -97,6 +152,60 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # leaf buffer inputs at up to 347 ps of slew against the 320 ps limit, behind
 # BUFx4 delay chains. A stronger driver on the same net moves its branch's
 # latency by a few ps; buffers are not added, so the tree keeps its depth.
+# Give half the loads of a strong clock buffer to a copy of it
+# The loads are split at the widest gap along the longer side of their box,
+# and the copy, on the same input net, stands at the centre of its half. The
+# first pass of the top's ECO left a BUFx24 of the fourth level with leaf
+# buffer inputs at 327 ps of slew.
+proc split_clock_net {driver net worst} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    puts [format "ECO clock: %s drives %.1f ps of slew to one load and is left" [$driver getName] $worst]
+    return
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set input [lindex [lmap iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else {continue}}] 0]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_eco_split]
+  set output [odb::dbNet_create $block [$net getName]_eco_split]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $output
+  set part [lrange $loads $cut end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $part {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+  $copy setPlacementStatus PLACED
+  puts [format "ECO clock: %s drives %.1f ps of slew; %d of its %d loads moved to %s" [$driver getName] \
+    $worst [llength $part] [llength $loads] [$copy getName]]
+}
+
 proc upsize_clock_drivers {limit} {
   set block [ord::get_db_block]
   set upsized 0
@@ -122,8 +231,12 @@ proc upsize_clock_drivers {limit} {
       continue
     }
     set master [[$driver getMaster] getName]
-    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(.)$} $master -> drive vt] || $drive >= 12} {
-      puts [format "ECO clock: %s (%s) drives %.1f ps of slew and is not upsized" [$driver getName] $master $worst]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(.)$} $master -> drive vt]} {
+      puts [format "ECO clock: %s (%s) drives %.1f ps of slew and is not a buffer" [$driver getName] $master $worst]
+      continue
+    }
+    if {$drive >= 12} {
+      split_clock_net $driver $net $worst
       continue
     }
     set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
