@@ -17,41 +17,43 @@ The picture shows the routed `xtc_top` (drawn by `make picture` from its
 slices as blue blocks, and the top's own cells in the south, north, east and
 west bands and the channels.
 
-**Status: third pass, RTL frozen. `xtc_slice` is signed off; the estimator
+**Status: fourth pass, RTL frozen. `xtc_slice` is signed off; the estimator
 and the top are not.** All levels are built from the RTL of commit 1bf78f5,
-which is frozen (see "RTL freeze" in the implementation plan). The slice
-passed a full `signoff run` on the second pass (SIGNOFF PASS, commit 84ea2aa).
-On the third pass (`runs/third_pass.rst`) the wider south band let the top
-route to GDS with no violation, and every level was rebuilt by `make` from a
-clean checkout. A full `signoff run` of the rebuilt top fails on the VSS drop
-(6.12% against 2.5%), hold (-30.7 ps at SS on 36 endpoints), output setup on
-two scan outputs (-14.7 ps), slew on 34 pins and the estimator's own result;
-DRC, LVS, routing, port register skew and the VDD drop pass. The estimator
-fails hold at the fast corner by 7.9 ps on one endpoint and has one M4 short
-at a memory pin. The top's figures in the table below are those of the first pass unless
-the row says otherwise. The memories have a
-typical-only timing view, so every timing figure that involves a memory pin
+which is frozen (see "RTL freeze" in the implementation plan). On the fourth
+pass (`runs/fourth_pass.rst`) every level was rebuilt by `make` on a new
+machine, and the slice passed a full `signoff run` again (SIGNOFF PASS, flow
+of commit 47d6ffc). The estimator's clock tree is now reworked after the
+builder (commit 7da458e): its port register skew, clock-pin slew, hold and
+routing checks pass, and its full `signoff run` fails only on output setup
+(-27.0 ps at SS on one port) and data slew on 8 pins (up to 357 ps against
+320 ps). The top's first routed database of this pass, with its new ECO stage,
+failed on hold (-22.0 ps at SS on one scan input), setup (-60.9 ps on the
+reset input), clock leaf slew (18 pins) and port register skew (48.1 ps
+against 47.05 ps), and its drop was 5.0% (VDD) and 6.8% (VSS) against 2.5%;
+the grid and the ECO stage have been changed for those causes (commits
+37383ca and 05fe7bb), and the top is being rebuilt on them. The memories have
+a typical-only timing view, so every timing figure that involves a memory pin
 is an estimate. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit named
 there. The run records are in `runs/` (`first_full_pass.rst`,
-`second_pass.rst`, `third_pass.rst`).
+`second_pass.rst`, `third_pass.rst`, `fourth_pass.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 84ea2aa |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | bench `workload`, same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps; estimator +20.0 ps (sign-off, routed, second pass); top -14.7 ps on two scan outputs (sign-off, third pass) | `signoff run` of each level, 84ea2aa, 254eb10, and the top built on the flow of f5f0e98 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator -7.9 ps at FF on 1 endpoint after its ECO stage (third pass, `signoff run`); top -30.7 ps at SS on 36 endpoints (sign-off, third pass) | same runs and `runs/third_pass.rst` |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps (fourth pass); estimator -27.0 ps on one output port (fourth pass); top -60.9 ps on the reset input (fourth pass, first top run, `--only` groups) | `signoff run` of each level: slice 47d6ffc, estimator 7da458e, top 7da458e with the grid of f5f0e98 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator +15.3 ps (fourth pass); top -22.0 ps at SS on one scan input (fourth pass, first top run) | same runs and `runs/fourth_pass.rst` |
 | insertion delay, pin to any sink | at most 600 ps | 496.0 ps to the latest core-clock flop at SS (first pass, flat timing) | `runs/clock_table_slow.rst`, 96329e0 |
 | skew across all core-clock flops | at most 100 ps | 171.7 ps at SS (first pass); not met | same run |
 | hold buffers | under 10% of cell area | slice 3.69%, estimator 6.92% (second pass, routed, cells named `hold*`); top 11.17% after its tree (second pass, `4_cts.odb`) | `6_final.odb` of each partition and the top's `4_cts.odb`, e44e02e |
 | SLVT cells | at most 28% | 0% (the flow maps to LVT and RVT only) | `make targets`, 473a943 |
 | starting utilization | slice 54%, estimator 52% | slice 54.3%, estimator 52.5% | `make targets` on the placed databases, 473a943 |
 | channels between partitions | at most 12 um | 8.1 to 8.4 um | `scripts/check_floorplan.tcl` on the placed top, 473a943 |
-| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice within 0.5%; estimator 0.38% (VDD) and 0.48% (VSS) (sign-off `ir`, second pass); top VDD within 2.5%, VSS 6.12% (sign-off, third pass), not met | partition sign-off runs, 84ea2aa and 254eb10 |
+| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice within 0.5%; estimator within 0.5% (sign-off `ir`, fourth pass); top VDD 5.02%, VSS 6.81% (fourth pass, first top run before its ECO, grid of f5f0e98), not met | partition sign-off runs of the fourth pass; `signoff run --only ir` on the top, `runs/fourth_pass.rst` |
 | die outline | about 2 to 1 | 310.662 x 162.54 um, 1.91 to 1 | top floorplan, 97315bf |
 | cells | slice 20,000, estimator 19,000, top 10,000 planned | synthesis: slice 20,436, estimator 29,383, top 9,573 (memories and partitions as one cell each; the estimator is 55% over its plan) | `make synth`, f488431 |
 
@@ -69,34 +71,37 @@ Closed:
 - The RTL of all three levels at full size, frozen at commit 1bf78f5.
 - `xtc_slice`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks that
   apply).
-- `xtc_estimator`: routed to GDS; on the second pass drop, port buffers,
-  setup, DRC, LVS, equivalence, crossings, coverage, mutants and the
-  gate-level bench passed.
-- Scan: the shift simulation passes on the routed slice (6 chains of 265) and
-  estimator (8 chains of 289), and on the first pass's top with both
-  partitions (42 chains, 11,858 flops).
+- `xtc_estimator`: routed to GDS; on the fourth pass its port register
+  skew, clock-pin slew, hold, routing, drop, DRC, LVS, equivalence,
+  crossings, coverage, mutants and the gate-level bench pass.
+- Scan: the shift simulation passes on the fourth pass's routed slice (6
+  chains of 265) and estimator (8 chains of 289), and on the first pass's top
+  with both partitions (42 chains, 11,858 flops).
 - Flat timing annotates every wired driver (the first pass's 528 unannotated
   drivers were the tree's dummy loads, which drive no net, and 27 delay-chain
   nets named like their buffers, now renamed in the flow).
 
 Open (each is listed in `signoff/pending` where the sign-off command judges it):
-- `xtc_estimator`: hold at the fast corner, -7.9 ps on one endpoint after
-  its ECO stage (the second route of the clock nets moves that pair's
-  97.7 ps of skew by more than the 15 ps repair margin), one M4 short at a
-  memory pin left by that route, port register skew (69.0 ps against 47 ps
-  at SS) and a clock-pin slew of 74.9 ps on one pin at TT. The ECO stage now
-  also repairs slew, and the data slew limit is met. Its full `signoff run`
-  on the clean rebuild passes the other 23 checks, with setup at +16.8 ps.
-- `xtc_top`: its `signoff run` on the third pass fails on the VSS drop
-  (6.12% at a clock delay buffer in the south band), hold at all corners
-  (worst -30.7 ps at SS, register file to AXI read data), output setup on two
-  scan outputs (-14.7 ps), slew on 34 pins at SS (worst 463 ps against
-  320 ps) and clock leaf inputs, one pin 1% over its capacitance limit, and
-  the levels check (no slice run on this rebuild, and the estimator fails).
-  The top's hold buffers were 11.17% of its own cell area after its tree on
-  the second pass, because its input-port registers capture about 70 ps after
-  the clock that their input delays refer to. Flat timing, the clock table,
-  the targets script and the scan shift have not run on the third pass.
+- `xtc_estimator`: output setup -27.0 ps at SS on the port `pat_slice[1]`,
+  behind a delay cell from the hold repair after the tree, and data slew on
+  8 pins (the four bank clock gates' enable pins at up to 357 ps, against
+  320 ps) after the ECO stage's second route. Its ECO stage ran with the
+  script of commit 7da458e, whose setup repair stopped on scan enable paths
+  that sign-off does not time; the script of commit 05fe7bb leaves those out.
+  The other 23 checks of its full `signoff run` pass, port register skew,
+  clock-pin slew, hold, routing, DRC, LVS and drop among them.
+- `xtc_top`: the first top run of the fourth pass failed on hold (-22.0 ps
+  at SS on scan_in[3], which meets its chain's first flop with no buffer),
+  setup (-60.9 ps at SS on rst_n, behind a delay cell at the port), slew on
+  18 clock leaf inputs, port register skew (48.1 ps against 47.05 ps) and the
+  drop (VDD 5.02%, VSS 6.81%). The top is being rebuilt with the grid of
+  commit 37383ca and the ECO stage of commit 05fe7bb. The levels check fails
+  while the estimator fails. The top's hold buffers were 11.17% of its own
+  cell area after its tree on the second pass, because its input-port
+  registers capture about 70 ps after the clock that their input delays refer
+  to. Flat timing, the clock table and the targets script have not run on
+  the fourth pass; the scan shift passes on the fourth pass's slice (6 chains
+  of 265) and estimator (8 chains of 289).
 - The slice's own bench catches only 25 of 30 mutants (83.3%); the 29 of 30
   count on the slice-level bench, which does not count at a release.
 - Size: the estimator is 55% over its planned 19,000 cells.
