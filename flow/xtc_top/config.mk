@@ -33,9 +33,11 @@ export PDN_TCL = $(FLOW_DIR)/xtc_top/pdn.tcl
 
 # Placement
 # The top's cells sit in narrow fenced bands between the partitions, where the
-# global placer diverges (GPL-0307) at the stock step size.
+# global placer diverges (GPL-0307) at the stock step size. At 1.02 it also
+# diverged 44 s in, once the grid of commit 37383ca and the estimator's
+# reworked views came in.
 export PLACE_DENSITY = 0.55
-export MAX_PLACE_STEP_COEF = 1.02
+export MAX_PLACE_STEP_COEF = 1.01
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/xtc_top/place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/xtc_top/resize.tcl
 
