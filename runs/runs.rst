@@ -233,6 +233,36 @@ typical-only view and are estimates.
      - 1 short
      - 
      - third_pass
+   * - fourth pass, rebuild 2
+     - ``xtc_estimator``
+     - GDS after the ECO stage, sign-off
+     - 
+     - 
+     - -5.2 at FF (1 endpoint)
+     - 0
+     - 0
+     - 
+     - fourth_pass
+   * - fourth pass, rebuild 3
+     - ``xtc_estimator``
+     - GDS after the ECO stage, sign-off
+     - -27.0 (output port)
+     - -27.0
+     - +15.3
+     - 0
+     - 0
+     - 3,988.1
+     - fourth_pass
+   * - fourth pass, first top run
+     - ``xtc_top``
+     - GDS after the ECO stage, sign-off groups
+     - -60.9
+     - -60.9
+     - -22.0 at SS (1 endpoint)
+     - 0
+     - not run
+     - 
+     - fourth_pass
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and

@@ -33,11 +33,16 @@ export PDN_TCL = $(FLOW_DIR)/xtc_top/pdn.tcl
 
 # Placement
 # The top's cells sit in narrow fenced bands between the partitions, where the
-# global placer diverges (GPL-0307) at the stock step size. At 1.02 it also
-# diverged 44 s in, once the grid of commit 37383ca and the estimator's
-# reworked views came in.
+# global placer diverges (GPL-0307) at the stock step size.
+#
+# Routability-driven placement is off at the top. With the grid of commit
+# 37383ca and the estimator's reworked views, it diverged 44 s in at a step
+# coefficient of 1.02, and at 1.01 its routability loop reverted the bands
+# every 1,000 or so iterations (weighted congestion 1.19 to 1.45) and had not
+# ended after 13,000. Without it the bands were placed in 263 s.
 export PLACE_DENSITY = 0.55
-export MAX_PLACE_STEP_COEF = 1.01
+export MAX_PLACE_STEP_COEF = 1.02
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/xtc_top/place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/xtc_top/resize.tcl
 
