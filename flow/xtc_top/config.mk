@@ -39,9 +39,11 @@ export PDN_TCL = $(FLOW_DIR)/xtc_top/pdn.tcl
 # 37383ca and the estimator's reworked views, it diverged 44 s in at a step
 # coefficient of 1.02, and at 1.01 its routability loop reverted the bands
 # every 1,000 or so iterations (weighted congestion 1.19 to 1.45) and had not
-# ended after 13,000. Without it the bands were placed in 263 s.
+# ended after 13,000. Without it the bands were placed in 263 s, but on the
+# estimator's views after its ECO of commit 05fe7bb the placer diverged again
+# at 1.02, and placed the bands in 71 s at 1.01.
 export PLACE_DENSITY = 0.55
-export MAX_PLACE_STEP_COEF = 1.02
+export MAX_PLACE_STEP_COEF = 1.01
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/xtc_top/place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/xtc_top/resize.tcl
