@@ -83,6 +83,18 @@ routing check passes, and hold meets at every corner (+15.3 ps). Still open:
 
 The scan shift passes on the routed estimator (8 chains of 289 flops, 34 s).
 
+The ECO stage of commit 05fe7bb, which leaves scan enable paths out of its
+setup repair, then ran again on the same routed database (the make target
+reran it, since its script had changed). Its report read -3.9 ps of setup on
+the pattern port before its repair and -46.6 ps after its second route, and
+its full ``signoff run`` (SIGNOFF OPEN, 25 checks passed) left the same two
+items: output setup -46.6 ps at SS on pat_slice[1], and slew at SS on 8 pins
+(up to 340 ps around hold4847, 321 to 333 ps on the bank clock gates' enable
+pins). Both come from one delay cell on a net that feeds a hold path and an
+output port at once; moving that delay to the hold path's own branch is the
+next change. The estimator's figures in the README and runs/signoff.csv are
+from this run.
+
 The first ECO run of rebuild 3 stopped after its route, when its script was
 changed on disk while it ran; it was run again from the same routed database.
 
@@ -156,3 +168,17 @@ For the next run the ECO stage buffers an input port that meets logic
 directly, leaves out of its setup repair the paths that sign-off does not
 time at the functional period, and gives half the loads of a strong clock
 buffer whose buffer loads reach 90% of the slew limit to a copy of it.
+
+Top placement on the new grid
+=============================
+
+The second top run of this pass, on the grid of commit 37383ca and the
+estimator's reworked views, stopped in global placement: the placer diverged
+(GPL-0307) 44 s in at a step coefficient of 1.02. On a copy of its database,
+at 1.01 the routability loop reverted the bands every 1,000 or so iterations
+(weighted congestion 1.19 to 1.45), and overflow stood at 0.37 to 0.67 after
+13,490 iterations, when the run was stopped; with timing-driven placement off
+as well it still looped. With routability-driven placement off, the bands
+were placed in 263 s, and the same copy went through the tree and global
+routing with no overflow (M2 14.6%, M3 21.9%, M4 20.6% of their resources).
+Commit 80338a5 turns routability-driven placement off at the top.

@@ -24,9 +24,10 @@ pass (`runs/fourth_pass.rst`) every level was rebuilt by `make` on a new
 machine, and the slice passed a full `signoff run` again (SIGNOFF PASS, flow
 of commit 47d6ffc). The estimator's clock tree is now reworked after the
 builder (commit 7da458e): its port register skew, clock-pin slew, hold and
-routing checks pass, and its full `signoff run` fails only on output setup
-(-27.0 ps at SS on one port) and data slew on 8 pins (up to 357 ps against
-320 ps). The top's first routed database of this pass, with its new ECO stage,
+routing checks pass, and its full `signoff run` after the ECO stage of commit
+05fe7bb is SIGNOFF OPEN, with only output setup (-46.6 ps at SS on one port)
+and data slew on 8 pins (up to 340 ps against 320 ps) open, both from one
+delay cell. The top's first routed database of this pass, with its new ECO stage,
 failed on hold (-22.0 ps at SS on one scan input), setup (-60.9 ps on the
 reset input), clock leaf slew (18 pins) and port register skew (48.1 ps
 against 47.05 ps), and its drop was 5.0% (VDD) and 6.8% (VSS) against 2.5%;
@@ -45,8 +46,8 @@ there. The run records are in `runs/` (`first_full_pass.rst`,
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 84ea2aa |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | bench `workload`, same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps (fourth pass); estimator -27.0 ps on one output port (fourth pass); top -60.9 ps on the reset input (fourth pass, first top run, `--only` groups) | `signoff run` of each level: slice 47d6ffc, estimator 7da458e, top 7da458e with the grid of f5f0e98 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator +15.3 ps (fourth pass); top -22.0 ps at SS on one scan input (fourth pass, first top run) | same runs and `runs/fourth_pass.rst` |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps (fourth pass); estimator -46.6 ps on one output port (fourth pass); top -60.9 ps on the reset input (fourth pass, first top run, `--only` groups) | `signoff run` of each level: slice 47d6ffc, estimator 05fe7bb, top 7da458e with the grid of f5f0e98 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator +15.6 ps (fourth pass); top -22.0 ps at SS on one scan input (fourth pass, first top run) | same runs and `runs/fourth_pass.rst` |
 | insertion delay, pin to any sink | at most 600 ps | 496.0 ps to the latest core-clock flop at SS (first pass, flat timing) | `runs/clock_table_slow.rst`, 96329e0 |
 | skew across all core-clock flops | at most 100 ps | 171.7 ps at SS (first pass); not met | same run |
 | hold buffers | under 10% of cell area | slice 3.69%, estimator 6.92% (second pass, routed, cells named `hold*`); top 11.17% after its tree (second pass, `4_cts.odb`) | `6_final.odb` of each partition and the top's `4_cts.odb`, e44e02e |
@@ -82,14 +83,12 @@ Closed:
   nets named like their buffers, now renamed in the flow).
 
 Open (each is listed in `signoff/pending` where the sign-off command judges it):
-- `xtc_estimator`: output setup -27.0 ps at SS on the port `pat_slice[1]`,
-  behind a delay cell from the hold repair after the tree, and data slew on
-  8 pins (the four bank clock gates' enable pins at up to 357 ps, against
-  320 ps) after the ECO stage's second route. Its ECO stage ran with the
-  script of commit 7da458e, whose setup repair stopped on scan enable paths
-  that sign-off does not time; the script of commit 05fe7bb leaves those out.
-  The other 23 checks of its full `signoff run` pass, port register skew,
-  clock-pin slew, hold, routing, DRC, LVS and drop among them.
+- `xtc_estimator`: output setup -46.6 ps at SS on the port `pat_slice[1]`
+  and data slew on 8 pins (up to 340 ps against 320 ps), both from one delay
+  cell that the hold repair after the tree put on a net feeding a hold path
+  and the port at once; the bank clock gates' enable pins are among the 8.
+  The other 25 checks of its full `signoff run` pass (SIGNOFF OPEN), port
+  register skew, clock-pin slew, hold, routing, DRC, LVS and drop among them.
 - `xtc_top`: the first top run of the fourth pass failed on hold (-22.0 ps
   at SS on scan_in[3], which meets its chain's first flop with no buffer),
   setup (-60.9 ps at SS on rst_n, behind a delay cell at the port), slew on
