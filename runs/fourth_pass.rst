@@ -182,3 +182,30 @@ as well it still looped. With routability-driven placement off, the bands
 were placed in 263 s, and the same copy went through the tree and global
 routing with no overflow (M2 14.6%, M3 21.9%, M4 20.6% of their resources).
 Commit 80338a5 turns routability-driven placement off at the top.
+
+Second top run
+==============
+
+The top was built again by ``make`` on the grid of commit 37383ca, the
+placement settings of commit 1139c9a's successor (routability-driven
+placement off, step coefficient 1.01) and the estimator of the ECO stage of
+commit 05fe7bb: global placement 105 s, detailed placement 73 s, tree 84 s
+(408 delay buffers bring the leaves to 430.7 to 500.1 ps; 3,184 hold
+buffers for 2,783 endpoints), routing 1,789 s.
+
+.. list-table:: Top ECO stage, second run (script of commit 05fe7bb)
+   :header-rows: 1
+
+   * - Point
+     - Hold at SS
+     - Hold at FF
+     - Setup at SS
+   * - routed, before the ECO
+     - -24.4 ps, 39 endpoints
+     - -22.2 ps, 94 endpoints
+     - -35.0 ps, 106 endpoints
+   * - after the repair (244 delay cells, 143 buffers, 124 resized cells;
+       scan_in[1] and scan_in[2] buffered at their ports)
+     - met
+     - met
+     - -2.1 ps, 2 endpoints
