@@ -187,7 +187,7 @@ Second top run
 ==============
 
 The top was built again by ``make`` on the grid of commit 37383ca, the
-placement settings of commit 1139c9a's successor (routability-driven
+placement settings of commit d7cd6e8 (routability-driven
 placement off, step coefficient 1.01) and the estimator of the ECO stage of
 commit 05fe7bb: global placement 105 s, detailed placement 73 s, tree 84 s
 (408 delay buffers bring the leaves to 430.7 to 500.1 ps; 3,184 hold
@@ -209,3 +209,55 @@ buffers for 2,783 endpoints), routing 1,789 s.
      - met
      - met
      - -2.1 ps, 2 endpoints
+   * - after the second route (1,545 s for the stage)
+     - met
+     - met
+     - -39.7 ps, 28 endpoints (scan_out[3] and the estimator's pattern
+       port)
+
+A full ``signoff run`` of this top (``signoff run signoff/xtc_top.toml -j 8
+--record``) read, against the first top run:
+
+.. list-table:: Top sign-off, first and second top runs of the fourth pass
+   :header-rows: 1
+
+   * - Check
+     - First run (grid of f5f0e98)
+     - Second run (grid of 37383ca)
+   * - ir
+     - VDD 5.02%, VSS 6.81% (before its ECO)
+     - VDD 3.63% (25.4 mV at u_slice3), VSS 2.74% (19.1 mV at u_slice2)
+   * - slack
+     - hold -22.0 ps at SS, setup -60.9 ps
+     - hold met at every corner; setup -24.8 ps at SS on 27 endpoints (the
+       estimator's late pat_slice[1] output into u_pattern_stop), output
+       setup -39.8 ps on scan_out[3]
+   * - electrical
+     - 18 clock leaf inputs over 320 ps
+     - 91 pins over 320 ps at SS (worst input1040/A, 393 ps)
+   * - clocks
+     - port skew 48.1 ps on 11 registers
+     - u_reset_bridge/rst_sample_n 75.4 ps early at SS, 151 ps of clock
+       slew at TT
+   * - routing, LVS, equivalence, crossings, bench, gate-level bench,
+       coverage, mutants, power, structure
+     - pass where run
+     - pass
+
+The project's scripts on the same routed views:
+
+- ``make flat-timing``: func slow setup -277.4 ps at 62 endpoints (27 across
+  a partition port), hold met; func fast, shift slow and shift fast pass.
+- the clock table (``runs/clock_table_slow.rst``, ``runs/clock_table_fast.rst``,
+  generated): insertion 453.6 ps at slow, core-clock flops of both levels
+  130.9 ps apart at slow and 71.8 ps at fast, against 100 ps.
+- ``make targets``: top hold buffers 14.93% of its cell area (3,428 buffers),
+  slice 4.02%, estimator 7.14%; SLVT 0%; utilization 54.3% and 52.5%; the
+  channel width was not measured, since the final top keeps no band regions.
+- ``make scan-shift-xtc_top``: 42 chains, 11,858 flops, longest 344, pass.
+
+What is left at the top: the drop is over 2.5% on both rails at the slices'
+pins; the slew misses came with the ECO's second route; the reset bridge flop
+sits off the leaves, as the estimator's reset flop did; and the hold buffers
+grew to 14.93%, since the ECO stage repairs hold again after routing on top
+of the 3,184 buffers of the tree's repair.

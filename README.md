@@ -13,9 +13,9 @@ hardened canceller slices (`xtc_slice`) and one hardened estimator
 ![xtc_top after routing](runs/layout_top.png)
 
 The picture shows the routed `xtc_top` (drawn by `make picture` from its
-`6_final.odb` of the third pass, flow of commit f5f0e98): the estimator (west) and the four
-slices as blue blocks, and the top's own cells in the south, north, east and
-west bands and the channels.
+`6_final.odb` of the fourth pass's second top run, flow of commit d7cd6e8):
+the estimator (west) and the four slices as blue blocks, and the top's own
+cells in the south, north, east and west bands and the channels.
 
 **Status: fourth pass, RTL frozen. `xtc_slice` is signed off; the estimator
 and the top are not.** All levels are built from the RTL of commit 1bf78f5,
@@ -27,12 +27,12 @@ builder (commit 7da458e): its port register skew, clock-pin slew, hold and
 routing checks pass, and its full `signoff run` after the ECO stage of commit
 05fe7bb is SIGNOFF OPEN, with only output setup (-46.6 ps at SS on one port)
 and data slew on 8 pins (up to 340 ps against 320 ps) open, both from one
-delay cell. The top's first routed database of this pass, with its new ECO stage,
-failed on hold (-22.0 ps at SS on one scan input), setup (-60.9 ps on the
-reset input), clock leaf slew (18 pins) and port register skew (48.1 ps
-against 47.05 ps), and its drop was 5.0% (VDD) and 6.8% (VSS) against 2.5%;
-the grid and the ECO stage have been changed for those causes (commits
-37383ca and 05fe7bb), and the top is being rebuilt on them. The memories have
+delay cell. The top, rebuilt on the new grid and ECO stage (second top run, flow of
+commit d7cd6e8), meets hold at every corner and passes routing, LVS, equivalence, the
+benches, coverage and mutants, but fails the drop (VDD 3.63%, VSS 2.74%
+against 2.5%), setup (-24.8 ps at SS on 27 endpoints, and -39.8 ps on one
+scan output), slew (91 pins at SS), the reset bridge flop's clock (75.4 ps
+early), and levels. The memories have
 a typical-only timing view, so every timing figure that involves a memory pin
 is an estimate. What is open is listed below and in `signoff/pending`.
 
@@ -46,15 +46,15 @@ there. The run records are in `runs/` (`first_full_pass.rst`,
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 84ea2aa |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | bench `workload`, same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps (fourth pass); estimator -46.6 ps on one output port (fourth pass); top -60.9 ps on the reset input (fourth pass, first top run, `--only` groups) | `signoff run` of each level: slice 47d6ffc, estimator 05fe7bb, top 7da458e with the grid of f5f0e98 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator +15.6 ps (fourth pass); top -22.0 ps at SS on one scan input (fourth pass, first top run) | same runs and `runs/fourth_pass.rst` |
-| insertion delay, pin to any sink | at most 600 ps | 496.0 ps to the latest core-clock flop at SS (first pass, flat timing) | `runs/clock_table_slow.rst`, 96329e0 |
-| skew across all core-clock flops | at most 100 ps | 171.7 ps at SS (first pass); not met | same run |
-| hold buffers | under 10% of cell area | slice 3.69%, estimator 6.92% (second pass, routed, cells named `hold*`); top 11.17% after its tree (second pass, `4_cts.odb`) | `6_final.odb` of each partition and the top's `4_cts.odb`, e44e02e |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps (fourth pass); estimator -46.6 ps on one output port (fourth pass); top -24.8 ps on 27 endpoints and -39.8 ps on one scan output (fourth pass, second top run) | `signoff run` of each level: slice 47d6ffc, estimator 05fe7bb, top d7cd6e8 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator +15.6 ps (fourth pass); top met at every corner (fourth pass, second top run) | same runs and `runs/fourth_pass.rst` |
+| insertion delay, pin to any sink | at most 600 ps | 453.6 ps at SS (fourth pass, flat timing) | `runs/clock_table_slow.rst`, `make flat-timing`, d7cd6e8 |
+| skew across all core-clock flops | at most 100 ps | 130.9 ps at SS, 71.8 ps at FF (fourth pass); not met at SS | same run |
+| hold buffers | under 10% of cell area | slice 4.02%, estimator 7.14%, top 14.93% (fourth pass, final databases); top not met | `make targets`, d7cd6e8 |
 | SLVT cells | at most 28% | 0% (the flow maps to LVT and RVT only) | `make targets`, 473a943 |
 | starting utilization | slice 54%, estimator 52% | slice 54.3%, estimator 52.5% | `make targets` on the placed databases, 473a943 |
 | channels between partitions | at most 12 um | 8.1 to 8.4 um | `scripts/check_floorplan.tcl` on the placed top, 473a943 |
-| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice within 0.5%; estimator within 0.5% (sign-off `ir`, fourth pass); top VDD 5.02%, VSS 6.81% (fourth pass, first top run before its ECO, grid of f5f0e98), not met | partition sign-off runs of the fourth pass; `signoff run --only ir` on the top, `runs/fourth_pass.rst` |
+| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice within 0.5%; estimator within 0.5% (sign-off `ir`, fourth pass); top VDD 3.63%, VSS 2.74% (fourth pass, second top run, grid of 37383ca; 5.02% and 6.81% on the grid of f5f0e98), not met | partition sign-off runs of the fourth pass; `signoff run` of the top, d7cd6e8, `runs/fourth_pass.rst` |
 | die outline | about 2 to 1 | 310.662 x 162.54 um, 1.91 to 1 | top floorplan, 97315bf |
 | cells | slice 20,000, estimator 19,000, top 10,000 planned | synthesis: slice 20,436, estimator 29,383, top 9,573 (memories and partitions as one cell each; the estimator is 55% over its plan) | `make synth`, f488431 |
 
@@ -89,18 +89,21 @@ Open (each is listed in `signoff/pending` where the sign-off command judges it):
   and the port at once; the bank clock gates' enable pins are among the 8.
   The other 25 checks of its full `signoff run` pass (SIGNOFF OPEN), port
   register skew, clock-pin slew, hold, routing, DRC, LVS and drop among them.
-- `xtc_top`: the first top run of the fourth pass failed on hold (-22.0 ps
-  at SS on scan_in[3], which meets its chain's first flop with no buffer),
-  setup (-60.9 ps at SS on rst_n, behind a delay cell at the port), slew on
-  18 clock leaf inputs, port register skew (48.1 ps against 47.05 ps) and the
-  drop (VDD 5.02%, VSS 6.81%). The top is being rebuilt with the grid of
-  commit 37383ca and the ECO stage of commit 05fe7bb. The levels check fails
-  while the estimator fails. The top's hold buffers were 11.17% of its own
-  cell area after its tree on the second pass, because its input-port
+- `xtc_top`: the second top run of the fourth pass (flow of commit
+  d7cd6e8) meets hold at every corner, but fails the drop (VDD 3.63% at the
+  slices' pins, VSS 2.74%, against 2.5%), setup (-24.8 ps at SS on 27
+  endpoints behind the estimator's late `pat_slice[1]`, and -39.8 ps on
+  `scan_out[3]`), slew (91 pins at SS, up to 393 ps), the reset bridge flop's
+  clock (75.4 ps early at SS, 151 ps of clock slew at TT) and levels (the
+  estimator is not signed off).
+  The top's hold buffers grow with the ECO stage's
+  second hold repair; its input-port
   registers capture about 70 ps after the clock that their input delays refer
-  to. Flat timing, the clock table and the targets script have not run on
-  the fourth pass; the scan shift passes on the fourth pass's slice (6 chains
-  of 265) and estimator (8 chains of 289).
+  to. On the fourth pass flat timing fails func slow setup (-277.4 ps at
+  62 endpoints), the clock table reads 130.9 ps of skew at SS, `make targets`
+  fails the top's hold buffers (14.93%) and cannot measure the channels on
+  the final top, and the scan shift passes at every level (top: 42 chains,
+  11,858 flops).
 - The slice's own bench catches only 25 of 30 mutants (83.3%); the 29 of 30
   count on the slice-level bench, which does not count at a release.
 - Size: the estimator is 55% over its planned 19,000 cells.
