@@ -239,10 +239,11 @@ A full ``signoff run`` of this top (``signoff run signoff/xtc_top.toml -j 8
      - port skew 48.1 ps on 11 registers
      - u_reset_bridge/rst_sample_n 75.4 ps early at SS, 151 ps of clock
        slew at TT
-   * - routing, LVS, equivalence, crossings, bench, gate-level bench,
-       coverage, mutants, power, structure
-     - pass where run
-     - pass
+   * - drc, routing, LVS, equivalence, crossings, bench, gate-level bench,
+       coverage, mutants, power (108.3 mW), structure
+     - pass where run (DRC not run)
+     - pass (DRC on 109 of 544 windows); verdict SIGNOFF OPEN, 24 passed,
+       hold +9.7 ps
 
 The project's scripts on the same routed views:
 

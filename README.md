@@ -28,8 +28,8 @@ routing checks pass, and its full `signoff run` after the ECO stage of commit
 05fe7bb is SIGNOFF OPEN, with only output setup (-46.6 ps at SS on one port)
 and data slew on 8 pins (up to 340 ps against 320 ps) open, both from one
 delay cell. The top, rebuilt on the new grid and ECO stage (second top run, flow of
-commit d7cd6e8), meets hold at every corner and passes routing, LVS, equivalence, the
-benches, coverage and mutants, but fails the drop (VDD 3.63%, VSS 2.74%
+commit d7cd6e8), is SIGNOFF OPEN: it meets hold at every corner (+9.7 ps) and passes DRC,
+routing, LVS, equivalence, the benches, coverage and mutants, but fails the drop (VDD 3.63%, VSS 2.74%
 against 2.5%), setup (-24.8 ps at SS on 27 endpoints, and -39.8 ps on one
 scan output), slew (91 pins at SS), the reset bridge flop's clock (75.4 ps
 early), and levels. The memories have
@@ -95,7 +95,8 @@ Open (each is listed in `signoff/pending` where the sign-off command judges it):
   endpoints behind the estimator's late `pat_slice[1]`, and -39.8 ps on
   `scan_out[3]`), slew (91 pins at SS, up to 393 ps), the reset bridge flop's
   clock (75.4 ps early at SS, 151 ps of clock slew at TT) and levels (the
-  estimator is not signed off).
+  estimator is not signed off); its full `signoff run` is SIGNOFF OPEN with
+  24 checks passed and DRC among them.
   The top's hold buffers grow with the ECO stage's
   second hold repair; its input-port
   registers capture about 70 ps after the clock that their input delays refer
