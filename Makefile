@@ -18,8 +18,10 @@ LEVELS := $(PARTITIONS) xtc_top
 # that repair), and its routed sign-off left hold misses at SS in the AXI
 # domain, 34 slew and one capacitance miss on long nets, and an output setup
 # miss, which the ECO repairs on extracted parasitics.
+# A patch stage after the ECO repairs what the ECO's new route moved, and routes
+# only the nets of the cells that it changes.
 ECO_LEVELS := xtc_estimator xtc_top
-routed = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
+routed = $(if $(filter $(1),$(ECO_LEVELS)),patch,route)
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets
 # DONT_USE_CELLS itself, so only the command line can add to it.
@@ -44,7 +46,7 @@ floorplan_files = $(addprefix flow/common/,scan_swap.tcl pins.tcl macros.tcl pac
 global_files = $(addprefix flow/common/,scan_stitch.tcl package.tcl supplies.tcl) $(wildcard flow/$(1)/bands.tcl)
 cts_files = flow/common/macro_clock.tcl
 
-.PHONY: all synth floorplan place cts route eco final abstract ci clean signoff
+.PHONY: all synth floorplan place cts route eco patch final abstract ci clean signoff
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -53,6 +55,7 @@ place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 eco: $(addprefix eco-,$(ECO_LEVELS))
+patch: $(addprefix patch-,$(ECO_LEVELS))
 final: $(addprefix final-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
@@ -83,8 +86,8 @@ $(2)-$(1): $(3)
 endef
 
 # Stages of every level
-# A routing run writes 5_route.odb, which the ECO stage replaces, so it drops
-# the ECO stamp before it starts.
+# A routing run writes 5_route.odb, which the patch stage replaces, so it drops
+# the ECO stamp before it starts, and the ECO drops the patch stamp.
 # $(1) level, $(2) further inputs of its floorplan
 define level_rules
 $(call stage_rule,$(1),synth,,synth,$(call orfs,$(1)) clean_synth do-yosys-canonicalize do-yosys,)
@@ -94,8 +97,11 @@ $(call stage_rule,$(1),place,global-$(1),place,$(call orfs,$(1)) do-3_4_place_re
 $(call stage_rule,$(1),cts,place-$(1),cts,$(call orfs,$(1)) do-cts,$(call stamps,$(1))/place $(cts_files))
 $(call stage_rule,$(1),route,cts-$(1),grt route,rm -f $(call stamps,$(1))/eco && $(call orfs,$(1)) do-route,$(call stamps,$(1))/cts)
 $(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),eco,route-$(1),grt route,\
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=route_eco,\
+	rm -f $(call stamps,$(1))/patch && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=route_eco,\
 	$(call stamps,$(1))/route flow/common/route_eco.tcl))
+$(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),patch,eco-$(1),grt route,\
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_patch.tcl RUN_LOG_NAME_STEM=route_patch,\
+	$(call stamps,$(1))/eco flow/common/route_patch.tcl))
 $(call stage_rule,$(1),final,$(call routed,$(1))-$(1),final,$(call orfs,$(1)) do-finish do-gds,$(call stamps,$(1))/$(call routed,$(1)))
 endef
 
@@ -205,7 +211,7 @@ flat_placed = FLAT_PARASITICS=estimated FLAT_CLOCKS=ideal \
 	$(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(STA)/placed/$(level).v \
 	  FLAT_SPEF_$(level)=$(STA)/placed/$(level).spef)
 target_dbs = $(foreach level,$(LEVELS),TARGETS_FINAL_$(level)=$(BUILD)/$(level)/results/asap7/$(level)/$(VARIANT)/6_final.odb) \
-	$(foreach level,$(PARTITIONS),TARGETS_PLACED_$(level)=$(BUILD)/$(level)/results/asap7/$(level)/$(VARIANT)/3_place.odb)
+	$(foreach level,$(LEVELS),TARGETS_PLACED_$(level)=$(BUILD)/$(level)/results/asap7/$(level)/$(VARIANT)/3_place.odb)
 
 .PHONY: flat-timing placed-views targets flat-timing-fails targets-fails
 flat-timing:

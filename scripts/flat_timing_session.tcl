@@ -207,6 +207,16 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# Hold scan enable low in functional mode, as sign-off's functional mode does
+# The SDC keeps scan enable free for the flow's hold repair and holds it low
+# only under sign-off. Left free, flat timing timed the shift paths into the SI
+# pins at the functional period (-277.4 ps at SS on the fourth pass), which
+# shift mode times at its own period.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  puts "Held scan_en low"
+}
+
 # Hold the clock gates' test enable low in shift mode
 # OpenSTA drops the gate's only rising CLK to GCLK arc once SE is held at 1, so the gated memories and registers
 # would get no rising edge. SE at 0 leaves the same arc delays and keeps them timed.

@@ -148,11 +148,22 @@ foreach corner {slow fast} {
   }
 }
 
+# Print a figure that informs but is not judged
+proc inform {name figure basis} {
+  puts [format "%-4s  %-36s %-12s %s" INFO $name $figure $basis]
+}
+
 # Judge hold buffers and SLVT cells on each level's final database
-# The flow's hold repair names its buffers holdN.
+# The flow's hold repair names its buffers holdN. The requirements give the
+# hold buffer target for the block, like skew and insertion, so it is judged
+# on the cell area of the whole design: the top's own cells and each
+# partition's cells once for every instance of it. Each level's own share is
+# printed as well.
 puts "-- final cells"
 set hold_limit 10.0
 set slvt_limit 28.0
+set level_areas [dict create]
+set instances [dict create]
 foreach level {xtc_top xtc_slice xtc_estimator} {
   set path [setting TARGETS_FINAL_$level]
   set block [open_block $path]
@@ -168,7 +179,11 @@ foreach level {xtc_top xtc_slice xtc_estimator} {
   set holds 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [physical_only $master]} {
+    if {[$master isBlock]} {
+      dict incr instances [$master getName]
+      continue
+    }
+    if {[physical_only $master]} {
       continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -193,13 +208,38 @@ foreach level {xtc_top xtc_slice xtc_estimator} {
     set basis "$path is not routed, so hold repair may not be final"
   }
   set share [expr {100.0 * $hold_area / $cell_area}]
-  judge hold_buffers/$level [format "%.2f%%" $share] "under $hold_limit%" [expr {$is_routed && $share < $hold_limit}] $basis
+  if {$is_routed} {
+    dict set level_areas $level [list $cell_area $hold_area]
+  }
+  inform hold_buffers/$level [format "%.2f%%" $share] "of the level's own cell area, $basis"
   set share [expr {100.0 * $slvt / $cells}]
   set basis "$slvt of $cells cells in $path"
   if {!$is_routed} {
     set basis "$path is not routed"
   }
   judge slvt/$level [format "%.2f%%" $share] "$slvt_limit%" [expr {$is_routed && $share <= $slvt_limit}] $basis
+}
+
+# Judge the hold buffers of the whole design
+set missing [lmap level {xtc_top xtc_slice xtc_estimator} {
+  if {[dict exists $level_areas $level]} {continue} else {set level}}]
+if {[llength $missing]} {
+  unmeasured hold_buffers/design "under $hold_limit%" "no routed final database of [join $missing {, }]"
+} elseif {![dict exists $instances xtc_slice] || ![dict exists $instances xtc_estimator]} {
+  unmeasured hold_buffers/design "under $hold_limit%" "the top holds no instance of a partition"
+} else {
+  lassign [dict get $level_areas xtc_top] cell_area hold_area
+  set basis "top"
+  foreach level {xtc_slice xtc_estimator} {
+    set count [dict get $instances $level]
+    lassign [dict get $level_areas $level] level_cells level_holds
+    set cell_area [expr {$cell_area + $count * $level_cells}]
+    set hold_area [expr {$hold_area + $count * $level_holds}]
+    append basis " + $count $level"
+  }
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  judge hold_buffers/design [format "%.2f%%" $share] "under $hold_limit%" [expr {$share < $hold_limit}] \
+    "of the cell area of $basis"
 }
 
 # Judge the starting utilization on each partition's placed database, before the tree
@@ -245,9 +285,12 @@ foreach {level target} {xtc_slice 54.0 xtc_estimator 52.0} {
     "cells and memories over the core of $path"
 }
 
-# Find the partitions and the bands in the top's database
+# Find the partitions and the bands in the top's placed database
+# The bands are placement regions, which the clock tree stage removes, so the
+# channels are measured where they still stand; the partitions are fixed from
+# the floorplan on.
 puts "-- channels"
-set path [setting TARGETS_FINAL_xtc_top]
+set path [setting TARGETS_PLACED_xtc_top]
 set block [open_block $path]
 set boxes {}
 set bands {}

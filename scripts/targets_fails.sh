@@ -28,7 +28,7 @@ expect_failures() {
 }
 
 # Check the inputs that every case starts from
-for name in TARGETS_FINAL_xtc_top TARGETS_PLACED_xtc_slice; do
+for name in TARGETS_FINAL_xtc_top TARGETS_PLACED_xtc_top TARGETS_PLACED_xtc_slice; do
   if [ -z "${!name:-}" ]; then
     echo "targets_fails: FAIL, $name is not set"
     exit 1
@@ -51,6 +51,14 @@ echo "targets_fails: tree database, log in $out/tree_database.log"
   exit $status
 ) || status=1
 
+# Judge the design's hold buffers with the slice's placed database as its final one
+echo "targets_fails: unrouted slice, log in $out/unrouted_slice.log"
+(
+  export TARGETS_FINAL_xtc_slice=$TARGETS_PLACED_xtc_slice
+  expect_failures "unrouted slice" "$out/unrouted_slice.log" "hold_buffers/design"
+  exit $status
+) || status=1
+
 # Judge the channels of a top database with slice 2 moved east
 echo "targets_fails: wide channel, log in $out/wide_channel.log"
 if ! TARGETS_CASE_ODB=$out/top_wide_channel.odb \
@@ -59,7 +67,7 @@ if ! TARGETS_CASE_ODB=$out/top_wide_channel.odb \
   status=1
 else
   (
-    export TARGETS_FINAL_xtc_top=$out/top_wide_channel.odb
+    export TARGETS_PLACED_xtc_top=$out/top_wide_channel.odb
     expect_failures "wide channel" "$out/wide_channel.log" "channel/u_slice1/u_slice2"
     exit $status
   ) || status=1

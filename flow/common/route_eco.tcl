@@ -5,8 +5,9 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set start [clock seconds]
 
-# Read the routed database before the finishing stage
-# The stage writes 5_route.odb and never reads it, so a rerun repeats exactly.
+# Read the routed database
+# The stage writes 5_4_eco.odb and never reads it, so a rerun repeats exactly.
+# The patch stage after it reads that and writes 5_route.odb for finishing.
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
@@ -70,6 +71,13 @@ set partition_scan_in [get_pins -quiet {u_slice*/scan_in* u_estimator/scan_in*}]
 if {[llength $partition_scan_in]} {
   set_false_path -setup -to $partition_scan_in
 }
+# The repairs time unchanged nets by their extraction and the nets that they
+# create or change without wire (EST-0027): the estimator's ECO read its
+# output port path at 0 ps after the hold pass and -46.6 ps after its route,
+# where a delay cell drove 14.1 fF. A placement estimate under the extraction
+# stopped the repair after the hold pass (RSZ-0074, a tree from global routes
+# that it could not build), so the margins below cover the new wires, and the
+# patch stage after this one repairs what the route still moves.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef_before
 }
@@ -139,13 +147,50 @@ proc buffer_bare_inputs {} {
 }
 buffer_bare_inputs
 
+# Put each port's own buffer beside its port
+# The top's placement left the buffer of scan_in[17] 143 um from its port, and
+# after the ECO route the port's wire gave the buffer's input 393 ps of slew
+# at SS (limit 320 ps). A buffer more than 20 um from its port moves next to
+# it and drives the long wire itself; the legalizer finds its site.
+proc place_port_buffers {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($micron)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] [$box yMin]
+    incr moved
+    puts [format "ECO ports: %s moved %.1f um to its port %s" [$inst getName] $distance [$bterm getName]]
+  }
+  puts "ECO ports: $moved port buffers moved"
+}
+place_port_buffers 20
+
 # Repair slew and capacitance first, with a margin
 # The previous ECO route left three pins at 323.9 ps of slew at the slow
 # corner, against the library's 320 ps, since nothing repaired the electrical
-# limits after the new cells and the new route. A margin of 10% leaves room
-# for what the second route moves.
+# limits after the new cells and the new route. At a margin of 10% the top's
+# ECO route still left 91 pins over the limit (up to 393 ps at SS), on nets
+# whose new wires differed from the old ones, so the margin is 20%.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Upsize the buffers of clock nets whose buffer loads are near the slew limit
 # repair_design leaves clock nets alone. The top's routed sign-off found clock
@@ -268,12 +313,14 @@ set_dont_use $hold_cells
 # Repair slew and capacitance again after the hold pass
 # A delay cell that the hold pass put on the estimator's scan enable tree
 # drove 467 ps of slew at SS (limit 320 ps) in its routed sign-off.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Repair setup without removing buffers
 # Buffer removal crashed the resizer on this database (signal 11 in
 # Resizer::stitchTrees), and gate cloning would move drivers of routed nets.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal \
+# A margin of 20 ps covers part of what the route moves. The estimator's
+# output port path lost 46.6 ps in the last ECO route, the top's worst 37.6 ps.
+repair_timing -setup -setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 20)}] -skip_buffer_removal \
   -skip_gate_cloning -verbose
 report_slack repaired
 
@@ -440,7 +487,7 @@ for {set round 1} {$violations && $round <= 2} {incr round} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # Time the result with fresh parasitics
 set spef_after $::env(OBJECTS_DIR)/route_eco_after.spef

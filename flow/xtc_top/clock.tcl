@@ -182,6 +182,58 @@ proc balance_leaves {} {
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $added]
 }
 
+# Move flops that hang on the tree's upper nets to the nearest leaf of their tree
+# The builder left the reset input's first flop (u_reset_bridge/rst_sample_n),
+# which stands alone in a channel between two slices, on a net of the fourth
+# level that its driver ran 50 um to: routed, it was clocked 75.4 ps before
+# the port registers' mean at SS (limit 47.05 ps) with 151 ps of clock-pin
+# slew at TT (limit 60 ps). On a leaf it gets the leaves' balanced latency.
+# Leaves and upper nets carry their tree's name as a suffix (clk_regs,
+# axi_clk), so a flop stays on its own clock.
+proc move_flops_to_leaves {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+      dict lappend leaves $tree $inst
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_(?:\d+_)+([a-z].*)$} [[$driver getInst] getName] -> tree]
+        || ![dict exists $leaves $tree]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]
+          || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set best ""
+      foreach leaf [dict get $leaves $tree] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr moved
+      puts [format "Clock: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+        [$net getName] [$leaf_net getName] [expr {$best_distance / double($micron)}]]
+    }
+  }
+  puts "Clock: $moved flops moved to leaves"
+  estimate_parasitics -placement
+}
+
 # Balance the partitions and the AXI clock against the top's core flops
 # Each partition's flops should meet the top's mean latency, which the tree
 # builder aims at through the views' clock tree delay, and buffers in front of
@@ -191,6 +243,7 @@ proc balance_leaves {} {
 proc balance_clocks {} {
   set block [ord::get_db_block]
   set ::clock_delay_count 0
+  move_flops_to_leaves
   balance_leaves
   set target [mean_latency clk]
   puts [format "Clock: core flops of the top at %.1f ps" $target]

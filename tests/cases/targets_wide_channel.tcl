@@ -1,7 +1,7 @@
 # Top database with a channel wider than 12 um
 
 # Move slice 2 east by 6 um
-read_db $::env(TARGETS_FINAL_xtc_top)
+read_db $::env(TARGETS_PLACED_xtc_top)
 set slice [[ord::get_db_block] findInst u_slice2]
 lassign [$slice getLocation] x y
 $slice setPlacementStatus PLACED
