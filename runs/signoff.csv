@@ -15,18 +15,18 @@ xtc_estimator,timed_endpoints,10770
 xtc_estimator,wire_length_um,127568
 xtc_slice,bench_latency_cycles,8
 xtc_slice,bench_samples_per_cycle,64
-xtc_slice,cell_area_um2,2852.75
+xtc_slice,cell_area_um2,2850.81
 xtc_slice,core_area_um2,6040.32
 xtc_slice,die_area_um2,6236.39
 xtc_slice,excepted_endpoints,0
 xtc_slice,exceptions,2
-xtc_slice,hold_slack_ns,0.011169
+xtc_slice,hold_slack_ns,0.010067
 xtc_slice,period_ns,0.941
-xtc_slice,power_mw,16.458
-xtc_slice,setup_slack_ns,0.01537
+xtc_slice,power_mw,16.5091
+xtc_slice,setup_slack_ns,0.021242
 xtc_slice,synth_cells,20436
 xtc_slice,timed_endpoints,6962
-xtc_slice,wire_length_um,85770.2
+xtc_slice,wire_length_um,85610.3
 xtc_top,bench_latency_cycles,8
 xtc_top,bench_samples_per_cycle,64
 xtc_top,cell_area_um2,2343.59

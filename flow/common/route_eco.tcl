@@ -13,6 +13,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+
 # Extract with the sign-off rules and via resistances, for both corners
 # The database keeps no parasitics and its own via resistances, so the
 # finishing stage and sign-off extract from the same state as before.
@@ -310,18 +311,25 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
 
-# Repair slew and capacitance again after the hold pass
+# Slew and capacitance after the hold pass are left to the patch stage
 # A delay cell that the hold pass put on the estimator's scan enable tree
-# drove 467 ps of slew at SS (limit 320 ps) in its routed sign-off.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# drove 467 ps of slew at SS (limit 320 ps) in its routed sign-off, so a
+# second slew repair ran here. On this pass it stopped on a net whose pins the
+# hold pass had changed (RSZ-0074, a tree from global routes that reached 1
+# of its 2 pins), at margins of 20% and 10% alike. The patch stage repairs
+# slew on the routed result, with its real wires.
 
 # Repair setup without removing buffers
 # Buffer removal crashed the resizer on this database (signal 11 in
 # Resizer::stitchTrees), and gate cloning would move drivers of routed nets.
 # A margin of 20 ps covers part of what the route moves. The estimator's
 # output port path lost 46.6 ps in the last ECO route, the top's worst 37.6 ps.
-repair_timing -setup -setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 20)}] -skip_buffer_removal \
-  -skip_gate_cloning -verbose
+# A stop of the same kind leaves the rest of the setup repair to the patch
+# stage.
+if {[catch {repair_timing -setup -setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 20)}] \
+      -skip_buffer_removal -skip_gate_cloning -verbose} message]} {
+  puts "ECO repair: setup repair stopped ($message); the patch stage repairs the rest"
+}
 report_slack repaired
 
 # Legalize the new and resized cells around the others

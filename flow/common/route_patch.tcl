@@ -197,32 +197,73 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
 set route_args [concat -output_drc $::env(REPORTS_DIR)/route_patch_drc.rpt $route_args]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
+proc patch_route {} {
+  global block route_args
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+)/([^/\s]+)} $text]
+    if {$attempt > 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match inst_name pin_name} $pins {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      puts "PATCH route: DRT-1231 at $inst_name/$pin_name, rerouting [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
-  set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+)/([^/\s]+)} $text]
-  if {$attempt > 3 || ![llength $pins]} {
-    error $message
+}
+
+# Count the router's violations and the signal nets that they name
+proc patch_violations {} {
+  set report [open $::env(REPORTS_DIR)/route_patch_drc.rpt]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      regsub {^net:} $source {} source
+      foreach name [list $source [string map {\\ {}} $source]] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} {
+          break
+        }
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
   }
-  foreach {match inst_name pin_name} $pins {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "PATCH route: DRT-1231 at $inst_name/$pin_name, rerouting [$net getName]"
+  return [list [regexp -all -line {^violation type} $text] $nets]
+}
+
+# Route, then route the nets named in violations again, up to twice
+# The estimator's patch route kept 17 violations through its last iterations
+# with every other wire in place.
+patch_route
+lassign [patch_violations] violations nets
+puts "PATCH route: $violations violations after detailed routing"
+for {set round 1} {$violations && $round <= 2 && [llength $nets]} {incr round} {
+  puts "PATCH route: round $round routes [llength $nets] nets again: [join [lrange $nets 0 19] { }]"
+  foreach name $nets {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  patch_route
+  lassign [patch_violations] violations nets
+  puts "PATCH route: $violations violations after round $round"
 }
 if {![design_is_routed]} {
   error "The patch left unrouted nets"
 }
-set report [open $::env(REPORTS_DIR)/route_patch_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
-puts "PATCH route: $violations violations after detailed routing"
 if {$violations} {
   error "The patch route left $violations violations"
 }
