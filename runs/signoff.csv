@@ -1,18 +1,18 @@
 name,figure,value
 xtc_estimator,bench_latency_cycles,8
 xtc_estimator,bench_samples_per_cycle,64
-xtc_estimator,cell_area_um2,3987.95
+xtc_estimator,cell_area_um2,3987.16
 xtc_estimator,core_area_um2,10471.4
 xtc_estimator,die_area_um2,10702.6
 xtc_estimator,excepted_endpoints,0
 xtc_estimator,exceptions,2
-xtc_estimator,hold_slack_ns,0.015573
+xtc_estimator,hold_slack_ns,0.01546
 xtc_estimator,period_ns,0.941
-xtc_estimator,power_mw,24.5554
-xtc_estimator,setup_slack_ns,-0.046563
+xtc_estimator,power_mw,24.5553
+xtc_estimator,setup_slack_ns,0.043393
 xtc_estimator,synth_cells,29383
 xtc_estimator,timed_endpoints,10770
-xtc_estimator,wire_length_um,127568
+xtc_estimator,wire_length_um,127384
 xtc_slice,bench_latency_cycles,8
 xtc_slice,bench_samples_per_cycle,64
 xtc_slice,cell_area_um2,2850.81
