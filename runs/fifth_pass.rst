@@ -118,3 +118,19 @@ margin of 20%, at 10%, and with the routing stage's stored guides dropped.
 That repair is gone from the ECO, the setup repair after it goes on to the
 patch stage if it stops the same way, and the patch stage repairs slew on the
 routed result.
+
+Estimator
+=========
+
+The estimator's ECO on the flow of commit 0d614eb ended with setup and hold
+met at both corners and no slew or capacitance miss in its own report (20
+port buffers moved to their ports, 58 cells added, 3 resized), so its patch
+stage found nothing to repair. The first finish of that result failed
+sign-off's routing (thousands of corner-spacing, minimum-area and enclosure
+violations), DRC and LVS, since the patch stage had written the database
+after extracting it (commit e5ece5d copies it instead). The estimator
+rebuilt from there passed a full ``signoff run`` (SIGNOFF PASS, 27 checks
+passed): setup +43.4 ps at SS (the ``pat_slice[1]`` port path among them),
+hold +15.5 ps, power 24.56 mW, cell area 3,987.2 um2, drop 0.38% (VDD) and
+0.30% (VSS). The scan shift simulation passes on its final netlist (8 chains,
+2,312 flops, longest 289), and on the slice's (6 chains of 265).

@@ -17,44 +17,39 @@ The picture shows the routed `xtc_top` (drawn by `make picture` from its
 the estimator (west) and the four slices as blue blocks, and the top's own
 cells in the south, north, east and west bands and the channels.
 
-**Status: fourth pass, RTL frozen. `xtc_slice` is signed off; the estimator
-and the top are not.** All levels are built from the RTL of commit 1bf78f5,
-which is frozen (see "RTL freeze" in the implementation plan). On the fourth
-pass (`runs/fourth_pass.rst`) every level was rebuilt by `make` on a new
-machine, and the slice passed a full `signoff run` again (SIGNOFF PASS, flow
-of commit 47d6ffc). The estimator's clock tree is now reworked after the
-builder (commit 7da458e): its port register skew, clock-pin slew, hold and
-routing checks pass, and its full `signoff run` after the ECO stage of commit
-05fe7bb is SIGNOFF OPEN, with only output setup (-46.6 ps at SS on one port)
-and data slew on 8 pins (up to 340 ps against 320 ps) open, both from one
-delay cell. The top, rebuilt on the new grid and ECO stage (second top run, flow of
-commit d7cd6e8), is SIGNOFF OPEN: it meets hold at every corner (+9.7 ps) and passes DRC,
-routing, LVS, equivalence, the benches, coverage and mutants, but fails the drop (VDD 3.63%, VSS 2.74%
-against 2.5%), setup (-24.8 ps at SS on 27 endpoints, and -39.8 ps on one
-scan output), slew (91 pins at SS), the reset bridge flop's clock (75.4 ps
-early), and levels. The memories have
-a typical-only timing view, so every timing figure that involves a memory pin
-is an estimate. What is open is listed below and in `signoff/pending`.
+**Status: fifth pass, RTL frozen. `xtc_slice` and `xtc_estimator` are
+signed off; the top is not.** All levels are built from the RTL of commit
+1bf78f5, which is frozen (see "RTL freeze" in the implementation plan). On
+the fifth pass (`runs/fifth_pass.rst`) the slice was rebuilt with wider
+supply straps and passed a full `signoff run` (SIGNOFF PASS, flow of commit
+c25f459), and the estimator, after the reworked ECO stage and the new patch
+stage, passed its full `signoff run` (SIGNOFF PASS, flow of commit e5ece5d).
+The top's last full sign-off is the fourth pass's (SIGNOFF OPEN, flow of
+commit d7cd6e8); its fifth-pass rebuild on both signed-off partitions is
+running, and its figures below are the fourth pass's until it lands. The
+memories have a typical-only timing view, so every timing figure that
+involves a memory pin is an estimate. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit named
 there. The run records are in `runs/` (`first_full_pass.rst`,
-`second_pass.rst`, `third_pass.rst`, `fourth_pass.rst`).
+`second_pass.rst`, `third_pass.rst`, `fourth_pass.rst`, `fifth_pass.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 84ea2aa |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | bench `workload`, same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +15.4 ps (fourth pass); estimator -46.6 ps on one output port (fourth pass); top -24.8 ps on 27 endpoints and -39.8 ps on one scan output (fourth pass, second top run) | `signoff run` of each level: slice 47d6ffc, estimator 05fe7bb, top d7cd6e8 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +11.2 ps; estimator +15.6 ps (fourth pass); top met at every corner (fourth pass, second top run) | same runs and `runs/fourth_pass.rst` |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +43.4 ps (fifth pass); top -24.8 ps on 27 endpoints and -39.8 ps on one scan output (fourth pass, second top run) | `signoff run` of each level: slice c25f459, estimator e5ece5d, top d7cd6e8 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +15.5 ps (fifth pass); top met at every corner (fourth pass, second top run) | same runs, `runs/fifth_pass.rst` and `runs/fourth_pass.rst` |
 | insertion delay, pin to any sink | at most 600 ps | 453.6 ps at SS (fourth pass, flat timing) | `runs/clock_table_slow.rst`, `make flat-timing`, d7cd6e8 |
 | skew across all core-clock flops | at most 100 ps | 130.9 ps at SS, 71.8 ps at FF (fourth pass); not met at SS | same run |
-| hold buffers | under 10% of cell area | slice 4.02%, estimator 7.14%, top 14.93% (fourth pass, final databases); top not met | `make targets`, d7cd6e8 |
+| hold buffers | under 10% of cell area | 6.16% of the design's cell area (fourth pass's final databases; the top's own cells 14.93%, slice 4.02%, estimator 7.14%) | `make targets` (script of c25f459) |
 | SLVT cells | at most 28% | 0% (the flow maps to LVT and RVT only) | `make targets`, 473a943 |
 | starting utilization | slice 54%, estimator 52% | slice 54.3%, estimator 52.5% | `make targets` on the placed databases, 473a943 |
-| channels between partitions | at most 12 um | 8.1 to 8.4 um | `scripts/check_floorplan.tcl` on the placed top, 473a943 |
-| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice within 0.5%; estimator within 0.5% (sign-off `ir`, fourth pass); top VDD 3.63%, VSS 2.74% (fourth pass, second top run, grid of 37383ca; 5.02% and 6.81% on the grid of f5f0e98), not met | partition sign-off runs of the fourth pass; `signoff run` of the top, d7cd6e8, `runs/fourth_pass.rst` |
+| channels between partitions | at most 12 um | 8.10 to 8.37 um | `make targets` on the fourth pass's placed top (script of c25f459) |
+| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice 0.29%/0.32%, estimator 0.38%/0.30% (VDD/VSS, sign-off `ir`, fifth pass); top VDD 3.63%, VSS 2.74% (fourth pass, second top run, grid of 37383ca; 5.02% and 6.81% on the grid of f5f0e98), not met | partition sign-off runs of the fourth pass; `signoff run` of the top, d7cd6e8, `runs/fourth_pass.rst` |
 | die outline | about 2 to 1 | 310.662 x 162.54 um, 1.91 to 1 | top floorplan, 97315bf |
 | cells | slice 20,000, estimator 19,000, top 10,000 planned | synthesis: slice 20,436, estimator 29,383, top 9,573 (memories and partitions as one cell each; the estimator is 55% over its plan) | `make synth`, f488431 |
 
@@ -71,40 +66,33 @@ Closed:
   branches.
 - The RTL of all three levels at full size, frozen at commit 1bf78f5.
 - `xtc_slice`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks that
-  apply).
-- `xtc_estimator`: routed to GDS; on the fourth pass its port register
-  skew, clock-pin slew, hold, routing, drop, DRC, LVS, equivalence,
-  crossings, coverage, mutants and the gate-level bench pass.
-- Scan: the shift simulation passes on the fourth pass's routed slice (6
-  chains of 265) and estimator (8 chains of 289), and on the first pass's top
+  apply; fifth pass, 0.408 um supply straps, flow of commit c25f459).
+- `xtc_estimator`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks
+  that apply; fifth pass, flow of commit e5ece5d, with the patch stage after
+  the ECO).
+- Scan: the shift simulation passes on the fifth pass's routed slice (6
+  chains of 265) and estimator (8 chains of 289), and on the fourth pass's top
   with both partitions (42 chains, 11,858 flops).
 - Flat timing annotates every wired driver (the first pass's 528 unannotated
   drivers were the tree's dummy loads, which drive no net, and 27 delay-chain
   nets named like their buffers, now renamed in the flow).
 
 Open (each is listed in `signoff/pending` where the sign-off command judges it):
-- `xtc_estimator`: output setup -46.6 ps at SS on the port `pat_slice[1]`
-  and data slew on 8 pins (up to 340 ps against 320 ps), both from one delay
-  cell that the hold repair after the tree put on a net feeding a hold path
-  and the port at once; the bank clock gates' enable pins are among the 8.
-  The other 25 checks of its full `signoff run` pass (SIGNOFF OPEN), port
-  register skew, clock-pin slew, hold, routing, DRC, LVS and drop among them.
-- `xtc_top`: the second top run of the fourth pass (flow of commit
-  d7cd6e8) meets hold at every corner, but fails the drop (VDD 3.63% at the
-  slices' pins, VSS 2.74%, against 2.5%), setup (-24.8 ps at SS on 27
-  endpoints behind the estimator's late `pat_slice[1]`, and -39.8 ps on
-  `scan_out[3]`), slew (91 pins at SS, up to 393 ps), the reset bridge flop's
-  clock (75.4 ps early at SS, 151 ps of clock slew at TT) and levels (the
-  estimator is not signed off); its full `signoff run` is SIGNOFF OPEN with
-  24 checks passed and DRC among them.
-  The top's hold buffers grow with the ECO stage's
-  second hold repair; its input-port
-  registers capture about 70 ps after the clock that their input delays refer
-  to. On the fourth pass flat timing fails func slow setup (-277.4 ps at
-  62 endpoints), the clock table reads 130.9 ps of skew at SS, `make targets`
-  fails the top's hold buffers (14.93%) and cannot measure the channels on
-  the final top, and the scan shift passes at every level (top: 42 chains,
-  11,858 flops).
+- `xtc_top`: its last full sign-off is the fourth pass's second top run
+  (flow of commit d7cd6e8, SIGNOFF OPEN, 24 checks passed, DRC and hold
+  among them). It failed the drop (VDD 3.63% at the slices' pins, VSS 2.74%,
+  against 2.5%), setup (-24.8 ps at SS on 27 endpoints behind the
+  estimator's late `pat_slice[1]`, and -39.8 ps on `scan_out[3]`), slew (91
+  pins at SS, up to 393 ps), the reset bridge flop's clock (75.4 ps early at
+  SS, 151 ps of clock slew at TT) and levels. The fifth pass answers each
+  cause (`runs/fifth_pass.rst`): the estimator's port path and levels by its
+  sign-off, the drop by the slices' wider straps, slew and setup by the
+  ECO's port buffer moves and the patch stage, the reset bridge flop by
+  moving flops off the tree's upper nets. Its rebuild is not yet signed off.
+- On the fourth pass's views, the clock table reads 130.9 ps of skew at SS
+  (fails 100 ps), and flat timing failed func slow setup by 277.4 ps at 62
+  endpoints, nearly all shift paths into SI pins, which flat timing now holds
+  off in functional mode as sign-off does; it has not been run again yet.
 - The slice's own bench catches only 25 of 30 mutants (83.3%); the 29 of 30
   count on the slice-level bench, which does not count at a release.
 - Size: the estimator is 55% over its planned 19,000 cells.
