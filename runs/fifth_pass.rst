@@ -134,3 +134,99 @@ passed): setup +43.4 ps at SS (the ``pat_slice[1]`` port path among them),
 hold +15.5 ps, power 24.56 mW, cell area 3,987.2 um2, drop 0.38% (VDD) and
 0.30% (VSS). The scan shift simulation passes on its final netlist (8 chains,
 2,312 flops, longest 289), and on the slice's (6 chains of 265).
+
+Top
+===
+
+The top was rebuilt from its floorplan on the two signed-off partitions
+(flow of commit e5ece5d; 8 threads).
+
+- Clock tree: ``u_reset_bridge/rst_sample_n`` moved from an upper net of the
+  core tree (``clknet_4_10_0_clk_regs``) to the nearest leaf, 42.5 um away,
+  the only flop that hung above the leaves. 197 leaves from 360.6 to
+  513.0 ps at the placement estimate, 432.2 to 513.0 ps after 487 delay
+  buffers; the partitions' flops and the AXI flops were brought to the top's
+  core flops at 478.7 ps.
+- Routing: 0 violations after detailed routing.
+- ECO (23 minutes): before it, setup -75.9 ps at SS on 28 endpoints and hold
+  -29.8 ps at SS and -8.6 ps at FF; 82 port buffers moved beside their ports,
+  755 cells added (469 delay cells) and 128 resized. Its repairs left
+  -30.9 ps on 3 scan outputs; after its route it read setup -111.3 ps at SS
+  on 11 endpoints and hold -0.2 ps at SS and -0.4 ps at FF on one endpoint.
+- Patch (30 minutes): before it, setup -78.2 ps at SS on 29 endpoints (worst
+  ``u_slice1`` to ``scan_out[19]``), hold as above, 16 slew violations; it
+  changed 224 cells, and after its route (0 violations) read setup -16.6 ps
+  at SS on 3 endpoints, hold, slew and capacitance met.
+
+One route of the top ran twice at once: the route of a stopped earlier run
+(on the estimator's first, failed finish) was left running and wrote the
+same log, so the second run's stage stopped on a missing log after it had
+written its routed database. That database was finished by the flow's own
+fill step, and the stage's record was written with the hash of its inputs,
+so the ECO and patch stages went on from it.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/xtc_top.toml`` on that result: SIGNOFF FAIL, 23 checks
+passed.
+
+.. list-table:: Top sign-off, fourth and fifth pass
+   :header-rows: 1
+
+   * - Check
+     - Fourth pass (flow of d7cd6e8)
+     - Fifth pass (flow of e5ece5d)
+   * - ir
+     - VDD 3.63%, VSS 2.74%
+     - VDD 1.84% (12.9 mV), VSS 1.56% (10.9 mV): passes
+   * - electrical
+     - 91 pins over 320 ps at SS
+     - passes
+   * - levels
+     - estimator SIGNOFF OPEN
+     - passes
+   * - slack
+     - setup -24.8 ps on 27 endpoints, output setup -39.8 ps
+     - setup inside the top met; output setup -55.0 ps at SS on 8 of 978
+       outputs (worst ``u_slice1/scan_out[1]`` to ``scan_out[17]``); hold
+       -1.86 ps at FF on one SI pin (``scan_in[5]`` to
+       ``u_input_stage/next_word[343]``)
+   * - clocks
+     - ``rst_sample_n`` 75.4 ps early, 151 ps of clock slew
+     - reset bridge flop passes; 39 of 1,859 port registers over 47.05 ps
+       at SS (worst ``u_monitor_stage/mon_data[36]``, 49.8 ps early)
+   * - drc
+     - passes (109 of 544 windows)
+     - M4.W.3: 646 markers inside the slices (109 of 544 windows)
+   * - power
+     - 108.3 mW
+     - 108.5 mW
+
+The DRC markers lie on the vias that join the slice's memories' M4 supply
+pins to its M5 straps (``VIA45_1_7_58_58``): with 0.408 um straps their M4
+pad is 0.408 x 0.096 um, and 96 nm is an even multiple of the 24 nm minimum
+width, which the deck forbids. The slice's own DRC ran on 36 of its 70
+windows and did not meet them, so the slice's SIGNOFF PASS of this pass rests
+on a sample that missed a real error; the slice needs that via fixed (at
+most three columns, as its stacks to the rails have) and a new sign-off.
+
+The top's port register skew and the 131.8 ps of skew in the clock table
+have one cause: the top's routed tree came about 70 ps faster than the
+placement estimate at which the tree script balanced the partitions and the
+AXI tree against it (top leaves 432.2 to 513.0 ps estimated; routed top flops
+349.5 to 441.9 ps, partition flops 412.9 to 481.3 ps). The output setup
+misses are scan chains that leave the slices for the top's scan outputs,
+timed in functional mode against half a cycle of output budget.
+
+The project's scripts on the same routed views:
+
+- ``make flat-timing``: func slow setup -26.2 ps on 4 scan outputs
+  (``scan_out[16]`` to ``scan_out[19]``); func slow hold (+13.0 ps), func
+  fast, shift slow and shift fast pass.
+- the clock table (``runs/clock_table_slow.rst``,
+  ``runs/clock_table_fast.rst``, generated): insertion 486.0 ps at slow,
+  skew 131.8 ps at slow and 71.8 ps at fast, against 100 ps.
+- ``make targets``: skew at slow fails; hold buffers 6.07% of the design's
+  cell area (the top's own 14.45%, 3,360 buffers), SLVT 0%, utilization
+  54.3% and 52.5%, channels 8.10 to 8.37 um pass.

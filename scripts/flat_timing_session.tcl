@@ -212,9 +212,18 @@ if {$clocks eq "propagated"} {
 # only under sign-off. Left free, flat timing timed the shift paths into the SI
 # pins at the functional period (-277.4 ps at SS on the fourth pass), which
 # shift mode times at its own period.
+# A scan flop takes D while its SE pin is low (Q follows SE ? SI : D), and the
+# held scan_en holds every SE pin low, so no SI pin is read in functional
+# mode: its setup and hold checks, which OpenSTA keeps under the case
+# analysis, are cut. The fifth pass's flat timing read -108.1 ps at SS at the
+# SI pins of chains entering the partitions. Shift mode times them.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-  puts "Held scan_en low"
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs]} {
+    set_false_path -to $scan_inputs
+  }
+  puts "Held scan_en low, [llength $scan_inputs] SI pins cut"
 }
 
 # Hold the clock gates' test enable low in shift mode

@@ -13,23 +13,26 @@ hardened canceller slices (`xtc_slice`) and one hardened estimator
 ![xtc_top after routing](runs/layout_top.png)
 
 The picture shows the routed `xtc_top` (drawn by `make picture` from its
-`6_final.odb` of the fourth pass's second top run, flow of commit d7cd6e8):
+`6_final.odb` of the fifth pass, flow of commit e5ece5d):
 the estimator (west) and the four slices as blue blocks, and the top's own
 cells in the south, north, east and west bands and the channels.
 
-**Status: fifth pass, RTL frozen. `xtc_slice` and `xtc_estimator` are
-signed off; the top is not.** All levels are built from the RTL of commit
+**Status: fifth pass, RTL frozen. No level is fully clean: `xtc_slice` and
+`xtc_estimator` passed their full `signoff run` (SIGNOFF PASS), but the top's
+DRC found an error inside the slices that the slice's sampled DRC missed;
+the top is SIGNOFF FAIL.** All levels are built from the RTL of commit
 1bf78f5, which is frozen (see "RTL freeze" in the implementation plan). On
-the fifth pass (`runs/fifth_pass.rst`) the slice was rebuilt with wider
-supply straps and passed a full `signoff run` (SIGNOFF PASS, flow of commit
-c25f459), and the estimator, after the reworked ECO stage and the new patch
-stage, passed its full `signoff run` (SIGNOFF PASS, flow of commit e5ece5d).
-The top's last full sign-off is the fourth pass's (SIGNOFF OPEN, flow of
-commit d7cd6e8); its fifth-pass rebuild on both signed-off partitions is
-running, and its figures below are the fourth pass's until it lands. The
-memories have a typical-only timing view, so every timing figure that
-involves a memory pin is an estimate. What is open is listed below and in
-`signoff/pending`.
+the fifth pass (`runs/fifth_pass.rst`) the slice was rebuilt with 0.408 um
+supply straps (flow of commit c25f459), the estimator went through the new
+patch stage after its ECO (flow of commit e5ece5d), and the top was rebuilt
+on both (flow of commit e5ece5d). The top now passes the drop (VDD 1.84%,
+VSS 1.56%), slew, levels, hold inside the top and setup inside the top, and
+fails DRC (M4.W.3, 646 markers on the slice's memory supply vias, which the
+wider straps made 96 nm tall), output setup on 8 scan outputs (-55.0 ps at
+SS), hold by 1.86 ps on one SI pin at FF, and port register skew (39 of
+1,859 over 47.05 ps). The memories have a typical-only timing view, so
+every timing figure that involves a memory pin is an estimate. What is open
+is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,15 +44,15 @@ there. The run records are in `runs/` (`first_full_pass.rst`,
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 84ea2aa |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | bench `workload`, same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +43.4 ps (fifth pass); top -24.8 ps on 27 endpoints and -39.8 ps on one scan output (fourth pass, second top run) | `signoff run` of each level: slice c25f459, estimator e5ece5d, top d7cd6e8 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +15.5 ps (fifth pass); top met at every corner (fourth pass, second top run) | same runs, `runs/fifth_pass.rst` and `runs/fourth_pass.rst` |
-| insertion delay, pin to any sink | at most 600 ps | 453.6 ps at SS (fourth pass, flat timing) | `runs/clock_table_slow.rst`, `make flat-timing`, d7cd6e8 |
-| skew across all core-clock flops | at most 100 ps | 130.9 ps at SS, 71.8 ps at FF (fourth pass); not met at SS | same run |
-| hold buffers | under 10% of cell area | 6.16% of the design's cell area (fourth pass's final databases; the top's own cells 14.93%, slice 4.02%, estimator 7.14%) | `make targets` (script of c25f459) |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +43.4 ps (fifth pass); top: met inside the top, output setup -55.0 ps on 8 of 978 scan outputs (fifth pass) | `signoff run` of each level: slice c25f459, estimator e5ece5d, top e5ece5d |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +15.5 ps (fifth pass); top -1.86 ps at FF on one SI pin, met elsewhere (fifth pass) | same runs and `runs/fifth_pass.rst` |
+| insertion delay, pin to any sink | at most 600 ps | 486.0 ps at SS (fifth pass, flat timing) | `runs/clock_table_slow.rst`, `make flat-timing`, e5ece5d |
+| skew across all core-clock flops | at most 100 ps | 131.8 ps at SS, 71.8 ps at FF (fifth pass); not met at SS (the top's routed tree came about 70 ps faster than the estimate that balanced it) | same run |
+| hold buffers | under 10% of cell area | 6.07% of the design's cell area (fifth pass; the top's own cells 14.45%) | `make targets`, e5ece5d |
 | SLVT cells | at most 28% | 0% (the flow maps to LVT and RVT only) | `make targets`, 473a943 |
 | starting utilization | slice 54%, estimator 52% | slice 54.3%, estimator 52.5% | `make targets` on the placed databases, 473a943 |
 | channels between partitions | at most 12 um | 8.10 to 8.37 um | `make targets` on the fourth pass's placed top (script of c25f459) |
-| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice 0.29%/0.32%, estimator 0.38%/0.30% (VDD/VSS, sign-off `ir`, fifth pass); top VDD 3.63%, VSS 2.74% (fourth pass, second top run, grid of 37383ca; 5.02% and 6.81% on the grid of f5f0e98), not met | partition sign-off runs of the fourth pass; `signoff run` of the top, d7cd6e8, `runs/fourth_pass.rst` |
+| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice 0.29%/0.32%, estimator 0.38%/0.30%, top 1.84%/1.56% (VDD/VSS, sign-off `ir`, fifth pass) | `signoff run` of each level, fifth pass: slice c25f459, estimator and top e5ece5d |
 | die outline | about 2 to 1 | 310.662 x 162.54 um, 1.91 to 1 | top floorplan, 97315bf |
 | cells | slice 20,000, estimator 19,000, top 10,000 planned | synthesis: slice 20,436, estimator 29,383, top 9,573 (memories and partitions as one cell each; the estimator is 55% over its plan) | `make synth`, f488431 |
 
@@ -65,34 +68,36 @@ Closed:
   the slice with its own bench. Coverage 98.97% of lines and 99.01% of
   branches.
 - The RTL of all three levels at full size, frozen at commit 1bf78f5.
-- `xtc_slice`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks that
-  apply; fifth pass, 0.408 um supply straps, flow of commit c25f459).
+- `xtc_slice`: routed to GDS; SIGNOFF PASS, all 27 checks that apply (fifth
+  pass, 0.408 um supply straps, flow of commit c25f459), but see the DRC
+  error below that its sampled DRC missed.
 - `xtc_estimator`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks
   that apply; fifth pass, flow of commit e5ece5d, with the patch stage after
   the ECO).
 - Scan: the shift simulation passes on the fifth pass's routed slice (6
-  chains of 265) and estimator (8 chains of 289), and on the fourth pass's top
-  with both partitions (42 chains, 11,858 flops).
+  chains of 265) and estimator (8 chains of 289); the top with both
+  partitions passed on the fourth pass (42 chains, 11,858 flops).
 - Flat timing annotates every wired driver (the first pass's 528 unannotated
   drivers were the tree's dummy loads, which drive no net, and 27 delay-chain
   nets named like their buffers, now renamed in the flow).
 
 Open (each is listed in `signoff/pending` where the sign-off command judges it):
-- `xtc_top`: its last full sign-off is the fourth pass's second top run
-  (flow of commit d7cd6e8, SIGNOFF OPEN, 24 checks passed, DRC and hold
-  among them). It failed the drop (VDD 3.63% at the slices' pins, VSS 2.74%,
-  against 2.5%), setup (-24.8 ps at SS on 27 endpoints behind the
-  estimator's late `pat_slice[1]`, and -39.8 ps on `scan_out[3]`), slew (91
-  pins at SS, up to 393 ps), the reset bridge flop's clock (75.4 ps early at
-  SS, 151 ps of clock slew at TT) and levels. The fifth pass answers each
-  cause (`runs/fifth_pass.rst`): the estimator's port path and levels by its
-  sign-off, the drop by the slices' wider straps, slew and setup by the
-  ECO's port buffer moves and the patch stage, the reset bridge flop by
-  moving flops off the tree's upper nets. Its rebuild is not yet signed off.
-- On the fourth pass's views, the clock table reads 130.9 ps of skew at SS
-  (fails 100 ps), and flat timing failed func slow setup by 277.4 ps at 62
-  endpoints, nearly all shift paths into SI pins, which flat timing now holds
-  off in functional mode as sign-off does; it has not been run again yet.
+- `xtc_top` (fifth pass, flow of commit e5ece5d): SIGNOFF FAIL, 23 checks
+  passed, the drop, slew and levels among them. Open: DRC (M4.W.3, 646
+  markers on the slice's memory supply vias, `VIA45_1_7_58_58`, whose M4 pad
+  became 0.408 x 0.096 um with the wider straps; the fix is at most three
+  columns on that via, then the slice and the top again), output setup on 8
+  scan outputs (-55.0 ps at SS, chains from the slices to the top's
+  `scan_out` ports with half a cycle of budget in functional mode), hold
+  -1.86 ps at FF on one SI pin, and port register skew (39 of 1,859 port
+  registers up to 49.8 ps from the mean, limit 47.05 ps).
+- The slice's SIGNOFF PASS of the fifth pass rests on a DRC that ran on 36
+  of its 70 windows and missed the M4.W.3 error that the top's DRC found
+  inside it; the slice is not clean until it is rebuilt with that via fixed.
+- Skew across all core-clock flops is 131.8 ps at SS (limit 100 ps): the
+  top's routed tree came about 70 ps faster than the placement estimate that
+  the partitions and the AXI tree were balanced against. Flat timing fails
+  only on 4 scan outputs (-26.2 ps at SS).
 - The slice's own bench catches only 25 of 30 mutants (83.3%); the 29 of 30
   count on the slice-level bench, which does not count at a release.
 - Size: the estimator is 55% over its planned 19,000 cells.
