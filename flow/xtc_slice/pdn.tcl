@@ -24,6 +24,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 
 # Pattern macros, whose supply runs on M4 under the straps
+# At most three columns here too: across a 0.408 um strap the vias took seven,
+# whose M4 pad was 96 nm tall, an even multiple of the 24 nm minimum width
+# that the deck forbids (M4.W.3, 646 markers in the top's DRC of the fifth
+# pass). With three the pad is 24 nm tall, as in the stacks to the rails.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.08 0.54 1.08 0.54}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_columns 3

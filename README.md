@@ -85,8 +85,9 @@ Open (each is listed in `signoff/pending` where the sign-off command judges it):
 - `xtc_top` (fifth pass, flow of commit e5ece5d): SIGNOFF FAIL, 23 checks
   passed, the drop, slew and levels among them. Open: DRC (M4.W.3, 646
   markers on the slice's memory supply vias, `VIA45_1_7_58_58`, whose M4 pad
-  became 0.408 x 0.096 um with the wider straps; the fix is at most three
-  columns on that via, then the slice and the top again), output setup on 8
+  became 0.408 x 0.096 um with the wider straps; the commit after 24fc02e holds
+  that via to three columns, a 24 nm pad in a floorplan trial, and is not
+  yet built: the slice and the top must be built and signed off again), output setup on 8
   scan outputs (-55.0 ps at SS, chains from the slices to the top's
   `scan_out` ports with half a cycle of budget in functional mode), hold
   -1.86 ps at FF on one SI pin, and port register skew (39 of 1,859 port
