@@ -230,3 +230,4 @@ The project's scripts on the same routed views:
 - ``make targets``: skew at slow fails; hold buffers 6.07% of the design's
   cell area (the top's own 14.45%, 3,360 buffers), SLVT 0%, utilization
   54.3% and 52.5%, channels 8.10 to 8.37 um pass.
+- ``make scan-shift-xtc_top``: 42 chains, 11,858 flops, longest 344, pass.

@@ -75,8 +75,8 @@ Closed:
   that apply; fifth pass, flow of commit e5ece5d, with the patch stage after
   the ECO).
 - Scan: the shift simulation passes on the fifth pass's routed slice (6
-  chains of 265) and estimator (8 chains of 289); the top with both
-  partitions passed on the fourth pass (42 chains, 11,858 flops).
+  chains of 265) and estimator (8 chains of 289), and on its top with both
+  partitions (42 chains, 11,858 flops, longest 344).
 - Flat timing annotates every wired driver (the first pass's 528 unannotated
   drivers were the tree's dummy loads, which drive no net, and 27 delay-chain
   nets named like their buffers, now renamed in the flow).
