@@ -231,3 +231,21 @@ The project's scripts on the same routed views:
   cell area (the top's own 14.45%, 3,360 buffers), SLVT 0%, utilization
   54.3% and 52.5%, channels 8.10 to 8.37 um pass.
 - ``make scan-shift-xtc_top``: 42 chains, 11,858 flops, longest 344, pass.
+
+What is left
+============
+
+- The slice's memory supply vias: commit 259289d holds them to three
+  columns (a 24 nm M4 pad in a floorplan trial); the slice and then the top
+  need a new build and sign-off, with DRC on more of the slice's windows
+  (``--seed``).
+- The top's tree: it was balanced at the placement estimate, and routed it
+  came about 70 ps faster, which leaves port register skew and 131.8 ps of
+  skew across all core-clock flops. The estimate of the top's clock wires,
+  or a balance on the routed tree, decides the next build.
+- Scan outputs in functional mode: the chains that leave the slices reach
+  the top's ``scan_out`` ports over long wires, against half a cycle of
+  output budget; their last flops and buffers, or the budget that the
+  integration notes give these pins, decide the next build.
+- One hold miss of 1.86 ps at FF on an SI pin after the patch stage, whose
+  hold pass repairs only below 5 ps on the placement estimate of new nets.
