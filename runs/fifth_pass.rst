@@ -231,6 +231,9 @@ The project's scripts on the same routed views:
   cell area (the top's own 14.45%, 3,360 buffers), SLVT 0%, utilization
   54.3% and 52.5%, channels 8.10 to 8.37 um pass.
 - ``make scan-shift-xtc_top``: 42 chains, 11,858 flops, longest 344, pass.
+- ``make targets-fails`` and ``make flat-timing-fails`` (after ``make
+  placed-views``): every bad input fails as it should, the new unrouted-slice
+  case of the targets among them, with the scripts of this pass.
 
 What is left
 ============
