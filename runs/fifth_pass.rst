@@ -252,3 +252,15 @@ What is left
   integration notes give these pins, decide the next build.
 - One hold miss of 1.86 ps at FF on an SI pin after the patch stage, whose
   hold pass repairs only below 5 ps on the placement estimate of new nets.
+
+Slice with the via fixed
+========================
+
+The slice rebuilt on commit 259289d (memory supply vias held to three
+columns) has no seven-column via left: its final database holds only
+``VIA45_1_3_58_58`` between M4 and M5, with a 0.162 x 0.024 um M4 pad. Its
+full ``signoff run`` is SIGNOFF PASS (27 checks), with the same timing and
+drop as before (setup +21.2 ps, hold +10.1 ps, 16.51 mW, 0.29%/0.32%), and a
+second DRC draw (``--only drc --seed 2``, 36 other windows of 70) passes.
+The top has not been rebuilt on this slice, so its DRC result above stands
+until it is.

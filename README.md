@@ -17,10 +17,10 @@ The picture shows the routed `xtc_top` (drawn by `make picture` from its
 the estimator (west) and the four slices as blue blocks, and the top's own
 cells in the south, north, east and west bands and the channels.
 
-**Status: fifth pass, RTL frozen. No level is fully clean: `xtc_slice` and
-`xtc_estimator` passed their full `signoff run` (SIGNOFF PASS), but the top's
-DRC found an error inside the slices that the slice's sampled DRC missed;
-the top is SIGNOFF FAIL.** All levels are built from the RTL of commit
+**Status: fifth pass, RTL frozen. `xtc_slice` and `xtc_estimator` are
+signed off (SIGNOFF PASS); the top is SIGNOFF FAIL. Its DRC found an error
+inside the slices that the slice's sampled DRC had missed; the slice is now
+fixed and signed off again, and the top is not yet rebuilt on it.** All levels are built from the RTL of commit
 1bf78f5, which is frozen (see "RTL freeze" in the implementation plan). On
 the fifth pass (`runs/fifth_pass.rst`) the slice was rebuilt with 0.408 um
 supply straps (flow of commit c25f459), the estimator went through the new
@@ -68,9 +68,9 @@ Closed:
   the slice with its own bench. Coverage 98.97% of lines and 99.01% of
   branches.
 - The RTL of all three levels at full size, frozen at commit 1bf78f5.
-- `xtc_slice`: routed to GDS; SIGNOFF PASS, all 27 checks that apply (fifth
-  pass, 0.408 um supply straps, flow of commit c25f459), but see the DRC
-  error below that its sampled DRC missed.
+- `xtc_slice`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks
+  that apply; fifth pass, 0.408 um supply straps and three-column memory
+  supply vias, flow of commit 259289d).
 - `xtc_estimator`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks
   that apply; fifth pass, flow of commit e5ece5d, with the patch stage after
   the ECO).
@@ -85,16 +85,18 @@ Open (each is listed in `signoff/pending` where the sign-off command judges it):
 - `xtc_top` (fifth pass, flow of commit e5ece5d): SIGNOFF FAIL, 23 checks
   passed, the drop, slew and levels among them. Open: DRC (M4.W.3, 646
   markers on the slice's memory supply vias, `VIA45_1_7_58_58`, whose M4 pad
-  became 0.408 x 0.096 um with the wider straps; the commit after 24fc02e holds
-  that via to three columns, a 24 nm pad in a floorplan trial, and is not
-  yet built: the slice and the top must be built and signed off again), output setup on 8
+  became 0.408 x 0.096 um with the wider straps; commit 259289d holds that
+  via to three columns, and the slice rebuilt on it passes its full sign-off
+  and a second DRC draw, but the top has not been rebuilt on it), output setup on 8
   scan outputs (-55.0 ps at SS, chains from the slices to the top's
   `scan_out` ports with half a cycle of budget in functional mode), hold
   -1.86 ps at FF on one SI pin, and port register skew (39 of 1,859 port
   registers up to 49.8 ps from the mean, limit 47.05 ps).
-- The slice's SIGNOFF PASS of the fifth pass rests on a DRC that ran on 36
-  of its 70 windows and missed the M4.W.3 error that the top's DRC found
-  inside it; the slice is not clean until it is rebuilt with that via fixed.
+- The slice's first SIGNOFF PASS of the fifth pass (flow of c25f459) rested
+  on a DRC that ran on 36 of its 70 windows and missed the M4.W.3 error that
+  the top's DRC found inside it. Rebuilt with the via fixed (flow of
+  259289d), it passes its full sign-off again and a second DRC draw of 36
+  other windows; the top is still built on the earlier slice.
 - Skew across all core-clock flops is 131.8 ps at SS (limit 100 ps): the
   top's routed tree came about 70 ps faster than the placement estimate that
   the partitions and the AXI tree were balanced against. Flat timing fails
