@@ -21,7 +21,14 @@ LEVELS := $(PARTITIONS) xtc_top
 # A patch stage after the ECO repairs what the ECO's new route moved, and routes
 # only the nets of the cells that it changes.
 ECO_LEVELS := xtc_estimator xtc_top
-routed = $(if $(filter $(1),$(ECO_LEVELS)),patch,route)
+# Levels whose clock tree is balanced again on the patch's extracted wires
+# The ECO stage splits long clock nets and the ECO and patch stages route every
+# wire again, which moved the top's leaves by -105 to +31 ps from the routed
+# tree before them. A clock stage after the patch measures the wires that the
+# finishing stage keeps, and routes only the nets that it changes.
+CLOCK_LEVELS := xtc_top
+routed = $(if $(filter $(1),$(CLOCK_LEVELS)),clock,$(if $(filter $(1),$(ECO_LEVELS)),patch,route))
+results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets
 # DONT_USE_CELLS itself, so only the command line can add to it.
@@ -44,9 +51,9 @@ stamps = $(BUILD)/$(1)/stamps/$(VARIANT)
 # Scripts that the stage hooks source. The hooks themselves count as settings.
 floorplan_files = $(addprefix flow/common/,scan_swap.tcl pins.tcl macros.tcl package.tcl) $(wildcard flow/$(1)/bands.tcl)
 global_files = $(addprefix flow/common/,scan_stitch.tcl package.tcl supplies.tcl) $(wildcard flow/$(1)/bands.tcl)
-cts_files = flow/common/macro_clock.tcl
+cts_files = flow/common/macro_clock.tcl $(wildcard flow/$(1)/clock_procs.tcl)
 
-.PHONY: all synth floorplan place cts route eco patch final abstract ci clean signoff
+.PHONY: all synth floorplan place cts route eco patch clock final abstract ci clean signoff
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -56,6 +63,7 @@ cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 eco: $(addprefix eco-,$(ECO_LEVELS))
 patch: $(addprefix patch-,$(ECO_LEVELS))
+clock: $(addprefix clock-,$(CLOCK_LEVELS))
 final: $(addprefix final-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
@@ -94,14 +102,19 @@ $(call stage_rule,$(1),synth,,synth,$(call orfs,$(1)) clean_synth do-yosys-canon
 $(call stage_rule,$(1),floorplan,synth-$(1) $(2),floorplan,$(call orfs,$(1)) do-1_synth do-floorplan,$(call stamps,$(1))/synth $(floorplan_files) $(foreach p,$(2),$(call stamps,$(p:abstract-%=%))/abstract))
 $(call stage_rule,$(1),global,floorplan-$(1),place,$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(call stamps,$(1))/floorplan $(call global_files,$(1)))
 $(call stage_rule,$(1),place,global-$(1),place,$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(call stamps,$(1))/global $(call global_files,$(1)))
-$(call stage_rule,$(1),cts,place-$(1),cts,$(call orfs,$(1)) do-cts,$(call stamps,$(1))/place $(cts_files))
+$(call stage_rule,$(1),cts,place-$(1),cts,$(call orfs,$(1)) do-cts,$(call stamps,$(1))/place $(call cts_files,$(1)))
 $(call stage_rule,$(1),route,cts-$(1),grt route,rm -f $(call stamps,$(1))/eco && $(call orfs,$(1)) do-route,$(call stamps,$(1))/cts)
 $(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),eco,route-$(1),grt route,\
 	rm -f $(call stamps,$(1))/patch && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=route_eco,\
 	$(call stamps,$(1))/route flow/common/route_eco.tcl))
 $(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),patch,eco-$(1),grt route,\
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_patch.tcl RUN_LOG_NAME_STEM=route_patch,\
+	rm -f $(call stamps,$(1))/clock && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_patch.tcl RUN_LOG_NAME_STEM=route_patch \
+	  && cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_patch.odb,\
 	$(call stamps,$(1))/eco flow/common/route_patch.tcl))
+$(if $(filter $(1),$(CLOCK_LEVELS)),$(call stage_rule,$(1),clock,patch-$(1),grt route,\
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_extract CLOCK_ECO_STEP=extract \
+	  && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_eco CLOCK_ECO_STEP=eco,\
+	$(call stamps,$(1))/patch flow/$(1)/clock_eco.tcl flow/$(1)/clock_procs.tcl))
 $(call stage_rule,$(1),final,$(call routed,$(1))-$(1),final,$(call orfs,$(1)) do-finish do-gds,$(call stamps,$(1))/$(call routed,$(1)))
 endef
 
