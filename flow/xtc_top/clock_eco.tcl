@@ -214,6 +214,67 @@ puts [format "CLOCK balance: target %.1f ps" $target]
 set ::clock_delay_count 0
 clock_balance $target
 
+# Size the buffers between the partitions' outputs and the top's output ports
+# The slices' scan chains reach the top's scan outputs on the west and east
+# edges over up to 190 um, through BUFx2 and BUFx3 that the stages before this
+# one sized with no wire on their nets; the sizing repair below stops on them,
+# since a larger first buffer loads the partition's output. On the fifth
+# pass's top, BUFx6f after the partition's pin and BUFx12f beyond it took 46
+# to 53 ps from these paths at SS, and BUFx4 after the pin gave back 25 ps of
+# that. Paths within the margin of their budget are sized so; no buffer is
+# made smaller.
+proc clock_size_output_paths {margin} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach port [get_ports -filter "direction == output" *] {
+    set ends [sta::find_timing_paths -to $port -path_delay max -scenes slow]
+    if {![llength $ends] || [[lindex $ends 0] slack] * 1e12 >= $margin} {
+      continue
+    }
+    set chain {}
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set from_partition 0
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set from_partition 1
+        break
+      }
+      if {![regexp {^BUFx\d+f?_ASAP7_75t_.$} [[$inst getMaster] getName]]} {
+        break
+      }
+      set chain [linsert $chain 0 $inst]
+      set net [[$inst findITerm A] getNet]
+    }
+    if {!$from_partition || ![llength $chain]} {
+      continue
+    }
+    set index 0
+    foreach inst $chain {
+      regexp {^BUFx(\d+)f?_ASAP7_75t_(.)$} [[$inst getMaster] getName] -> drive vt
+      set size [expr {$index == 0 ? 6 : 12}]
+      incr index
+      if {$drive >= $size} {
+        continue
+      }
+      set master [[ord::get_db] findMaster BUFx${size}f_ASAP7_75t_$vt]
+      if {$master eq "NULL"} {
+        utl::error FLW 994 "No BUFx${size}f master of threshold $vt for [$inst getName]."
+      }
+      puts [format "CLOCK outputs: %s on the path to %s from %s to %s" [$inst getName] \
+        [get_full_name $port] [[$inst getMaster] getName] [$master getName]]
+      $inst swapMaster $master
+      incr sized
+    }
+  }
+  puts "CLOCK outputs: $sized buffers sized"
+}
+clock_size_output_paths 60.0
+
 # Resize cells on the setup misses of the extracted wires
 # Moves that add buffers are left out, since new nets carry no wire here. The
 # fifth pass's top left 8 scan outputs up to 55 ps short at sign-off, 150 um
