@@ -263,6 +263,46 @@ typical-only view and are estimates.
      - not run
      - 
      - fourth_pass
+   * - fifth pass, slice with 0.408 um straps and three-column memory vias
+     - ``xtc_slice``
+     - GDS, sign-off (SIGNOFF PASS)
+     - +21.2
+     - 0
+     - +10.1
+     - 0
+     - 0 (36 of 70 windows, and 36 others)
+     - 2,850.8
+     - fifth_pass
+   * - fifth pass, estimator with the patch stage
+     - ``xtc_estimator``
+     - GDS after ECO and patch, sign-off (SIGNOFF PASS)
+     - +43.4
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 3,987.2
+     - fifth_pass
+   * - fifth pass, top
+     - ``xtc_top``
+     - GDS after ECO and patch, sign-off (SIGNOFF FAIL)
+     - -55.0 (8 scan outputs)
+     - 
+     - -1.86 at FF (1 endpoint)
+     - 0
+     - 646 (M4.W.3, inside the slices)
+     - 2,372.7
+     - fifth_pass
+   * - sixth pass, top with the clock stage
+     - ``xtc_top``
+     - GDS after ECO, patch and clock stage, sign-off (SIGNOFF PASS)
+     - +18.0
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 (109 of 544 windows)
+     - 2,390.1
+     - sixth_pass
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and

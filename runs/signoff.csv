@@ -29,15 +29,15 @@ xtc_slice,timed_endpoints,6962
 xtc_slice,wire_length_um,85610.3
 xtc_top,bench_latency_cycles,8
 xtc_top,bench_samples_per_cycle,64
-xtc_top,cell_area_um2,2372.65
+xtc_top,cell_area_um2,2390.13
 xtc_top,core_area_um2,49985.1
 xtc_top,die_area_um2,50495
 xtc_top,excepted_endpoints,32
 xtc_top,exceptions,3
-xtc_top,hold_slack_ns,-0.00186
+xtc_top,hold_slack_ns,0.006187
 xtc_top,period_ns,0.941
-xtc_top,power_mw,108.54
-xtc_top,setup_slack_ns,-0.054983
+xtc_top,power_mw,108.802
+xtc_top,setup_slack_ns,0.017994
 xtc_top,synth_cells,9568
 xtc_top,timed_endpoints,17120
-xtc_top,wire_length_um,242385
+xtc_top,wire_length_um,242703
