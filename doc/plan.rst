@@ -499,6 +499,13 @@ clock script compares each partition's flops and the ``axi_clk`` flops with
 the mean latency of the top's core flops, and puts ``BUFx4`` chains in front
 of any that come early.
 
+The stages after the tree move it again: the ECO stage splits and upsizes
+clock drivers on routed slew, and the ECO and patch stages route every wire
+once more. A last clock stage at the top therefore reads the finished wires
+by extraction, puts ``BUFx4`` chains in front of each leaf of the top's tree
+that lies more than 60 ps before the partitions' latest flop (as their views
+place it), and routes only the nets that it changes.
+
 The clock table, taken from flat extracted timing, lists the insertion at each
 partition clock port, each memory clock pin and the ``axi_clk`` sinks, and the
 arrival spread across all flops.

@@ -13,46 +13,45 @@ hardened canceller slices (`xtc_slice`) and one hardened estimator
 ![xtc_top after routing](runs/layout_top.png)
 
 The picture shows the routed `xtc_top` (drawn by `make picture` from its
-`6_final.odb` of the fifth pass, flow of commit e5ece5d):
+`6_final.odb` of the sixth pass, flow of commit 4eba962):
 the estimator (west) and the four slices as blue blocks, and the top's own
 cells in the south, north, east and west bands and the channels.
 
-**Status: fifth pass, RTL frozen. `xtc_slice` and `xtc_estimator` are
-signed off (SIGNOFF PASS); the top is SIGNOFF FAIL. Its DRC found an error
-inside the slices that the slice's sampled DRC had missed; the slice is now
-fixed and signed off again, and the top is not yet rebuilt on it.** All levels are built from the RTL of commit
+**Status: sixth pass, RTL frozen. All three levels are signed off (SIGNOFF
+PASS): `xtc_slice` (flow of commit 259289d), `xtc_estimator` (flow of commit
+e5ece5d) and `xtc_top` (flow of commit 4eba962). The project's own scripts
+pass on the same views: flat timing, the clock table, the targets and the
+scan shift simulation.** All levels are built from the RTL of commit
 1bf78f5, which is frozen (see "RTL freeze" in the implementation plan). On
-the fifth pass (`runs/fifth_pass.rst`) the slice was rebuilt with 0.408 um
-supply straps (flow of commit c25f459), the estimator went through the new
-patch stage after its ECO (flow of commit e5ece5d), and the top was rebuilt
-on both (flow of commit e5ece5d). The top now passes the drop (VDD 1.84%,
-VSS 1.56%), slew, levels, hold inside the top and setup inside the top, and
-fails DRC (M4.W.3, 646 markers on the slice's memory supply vias, which the
-wider straps made 96 nm tall), output setup on 8 scan outputs (-55.0 ps at
-SS), hold by 1.86 ps on one SI pin at FF, and port register skew (39 of
-1,859 over 47.05 ps). The memories have a typical-only timing view, so
-every timing figure that involves a memory pin is an estimate. What is open
-is listed below and in `signoff/pending`.
+the sixth pass (`runs/sixth_pass.rst`) the top was rebuilt on the slice with
+its memory supply vias fixed, and a new clock stage after the patch stage
+balances the top's clock leaves on the finished, extracted wires and sizes
+the buffers of the scan output paths: the top's DRC, output setup, hold and
+port register skew now pass, and the skew across all core-clock flops is
+86.8 ps at SS. The memories have a typical-only timing view, so every timing
+figure that involves a memory pin is an estimate. What is open is listed
+below; `signoff/pending` is empty.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit named
 there. The run records are in `runs/` (`first_full_pass.rst`,
-`second_pass.rst`, `third_pass.rst`, `fourth_pass.rst`, `fifth_pass.rst`).
+`second_pass.rst`, `third_pass.rst`, `fourth_pass.rst`, `fifth_pass.rst`,
+`sixth_pass.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | bench `workload` in `signoff run signoff/xtc_slice.toml`, 84ea2aa |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | bench `workload`, same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +43.4 ps (fifth pass); top: met inside the top, output setup -55.0 ps on 8 of 978 scan outputs (fifth pass) | `signoff run` of each level: slice c25f459, estimator e5ece5d, top e5ece5d |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +15.5 ps (fifth pass); top -1.86 ps at FF on one SI pin, met elsewhere (fifth pass) | same runs and `runs/fifth_pass.rst` |
-| insertion delay, pin to any sink | at most 600 ps | 486.0 ps at SS (fifth pass, flat timing) | `runs/clock_table_slow.rst`, `make flat-timing`, e5ece5d |
-| skew across all core-clock flops | at most 100 ps | 131.8 ps at SS, 71.8 ps at FF (fifth pass); not met at SS (the top's routed tree came about 70 ps faster than the estimate that balanced it) | same run |
-| hold buffers | under 10% of cell area | 6.07% of the design's cell area (fifth pass; the top's own cells 14.45%) | `make targets`, e5ece5d |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +43.4 ps (fifth pass), top +18.0 ps (sixth pass, worst on `scan_out[15]`) | `signoff run` of each level: slice 259289d, estimator e5ece5d, top 4eba962 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +15.5 ps (fifth pass), top +6.2 ps at FF (sixth pass) | same runs and `runs/sixth_pass.rst` |
+| insertion delay, pin to any sink | at most 600 ps | 486.0 ps at SS (sixth pass, flat timing) | `runs/clock_table_slow.rst`, `make flat-timing`, 4eba962 |
+| skew across all core-clock flops | at most 100 ps | 86.8 ps at SS, 51.8 ps at FF (sixth pass; top flops 394.6 to 441.8 ps, partition flops 412.9 to 481.4 ps at SS) | same run |
+| hold buffers | under 10% of cell area | 6.09% of the design's cell area (sixth pass; the top's own cells 14.53%) | `make targets`, 4eba962 |
 | SLVT cells | at most 28% | 0% (the flow maps to LVT and RVT only) | `make targets`, 473a943 |
-| starting utilization | slice 54%, estimator 52% | slice 54.3%, estimator 52.5% | `make targets` on the placed databases, 473a943 |
-| channels between partitions | at most 12 um | 8.10 to 8.37 um | `make targets` on the fourth pass's placed top (script of c25f459) |
-| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice 0.29%/0.32%, estimator 0.38%/0.30%, top 1.84%/1.56% (VDD/VSS, sign-off `ir`, fifth pass) | `signoff run` of each level, fifth pass: slice c25f459, estimator and top e5ece5d |
+| starting utilization | slice 54%, estimator 52% | slice 54.4%, estimator 52.5% | `make targets` on the placed databases of the slice of 259289d and the estimator of e5ece5d (script of 4eba962) |
+| channels between partitions | at most 12 um | 8.10 um | `make targets` on the sixth pass's placed top, 4eba962 |
+| static IR drop | at most 3% per rail (0.5% per partition, 2.5% top) | slice 0.29%/0.32%, estimator 0.38%/0.30% (fifth pass), top 1.85%/1.56% (sixth pass) (VDD/VSS, sign-off `ir`) | `signoff run` of each level: slice 259289d, estimator e5ece5d, top 4eba962 |
 | die outline | about 2 to 1 | 310.662 x 162.54 um, 1.91 to 1 | top floorplan, 97315bf |
 | cells | slice 20,000, estimator 19,000, top 10,000 planned | synthesis: slice 20,436, estimator 29,383, top 9,573 (memories and partitions as one cell each; the estimator is 55% over its plan) | `make synth`, f488431 |
 
@@ -70,37 +69,40 @@ Closed:
 - The RTL of all three levels at full size, frozen at commit 1bf78f5.
 - `xtc_slice`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks
   that apply; fifth pass, 0.408 um supply straps and three-column memory
-  supply vias, flow of commit 259289d).
+  supply vias, flow of commit 259289d; DRC on 36 of 70 windows and a second
+  draw of 36 others).
 - `xtc_estimator`: routed to GDS and signed off (SIGNOFF PASS, all 27 checks
   that apply; fifth pass, flow of commit e5ece5d, with the patch stage after
   the ECO).
-- Scan: the shift simulation passes on the fifth pass's routed slice (6
-  chains of 265) and estimator (8 chains of 289), and on its top with both
-  partitions (42 chains, 11,858 flops, longest 344).
+- `xtc_top`: routed to GDS on both partitions and signed off (SIGNOFF PASS,
+  29 checks; sixth pass, flow of commit 4eba962, with the clock stage after
+  the patch stage): setup +18.0 ps, hold +6.2 ps, port registers at most
+  23.9 ps from their mean, drop 1.85%/1.56%, 108.8 mW.
+- Flat timing of all levels passes in `func` and `shift` at the slow and fast
+  corners (sixth pass); the clock table gives 86.8 ps of skew at SS and
+  486.0 ps of insertion.
+- The targets outside the sign-off command pass (`make targets`, 26 items,
+  sixth pass).
+- Scan: the shift simulation passes on the routed slice (6 chains of 265),
+  estimator (8 chains of 289) and top with both partitions (42 chains,
+  11,858 flops, longest 344), sixth pass.
 - Flat timing annotates every wired driver (the first pass's 528 unannotated
   drivers were the tree's dummy loads, which drive no net, and 27 delay-chain
   nets named like their buffers, now renamed in the flow).
 
-Open (each is listed in `signoff/pending` where the sign-off command judges it):
-- `xtc_top` (fifth pass, flow of commit e5ece5d): SIGNOFF FAIL, 23 checks
-  passed, the drop, slew and levels among them. Open: DRC (M4.W.3, 646
-  markers on the slice's memory supply vias, `VIA45_1_7_58_58`, whose M4 pad
-  became 0.408 x 0.096 um with the wider straps; commit 259289d holds that
-  via to three columns, and the slice rebuilt on it passes its full sign-off
-  and a second DRC draw, but the top has not been rebuilt on it), output setup on 8
-  scan outputs (-55.0 ps at SS, chains from the slices to the top's
-  `scan_out` ports with half a cycle of budget in functional mode), hold
-  -1.86 ps at FF on one SI pin, and port register skew (39 of 1,859 port
-  registers up to 49.8 ps from the mean, limit 47.05 ps).
-- The slice's first SIGNOFF PASS of the fifth pass (flow of c25f459) rested
-  on a DRC that ran on 36 of its 70 windows and missed the M4.W.3 error that
-  the top's DRC found inside it. Rebuilt with the via fixed (flow of
-  259289d), it passes its full sign-off again and a second DRC draw of 36
-  other windows; the top is still built on the earlier slice.
-- Skew across all core-clock flops is 131.8 ps at SS (limit 100 ps): the
-  top's routed tree came about 70 ps faster than the placement estimate that
-  the partitions and the AXI tree were balanced against. Flat timing fails
-  only on 4 scan outputs (-26.2 ps at SS).
+Open:
+- DRC at every level samples windows: the top's ran on 109 of its 544
+  windows, the slice's on two draws of 36 of its 70, the estimator's on one
+  draw. An error outside the drawn windows would not be seen, as the
+  fifth pass showed for the slice.
+- The top's clock stage repeats the extraction and route loop of the ECO and
+  patch stages, and the partition view parser of the clock script; they go
+  into one file when those stages are next rebuilt, which reruns the levels
+  after them.
+- The scan outputs of the slices' chains pass with 18.0 ps at SS after the
+  sizing of their buffers. The slice's own func-mode output budget (300 ps
+  outside) and the top's (half a cycle outside) leave the top's wires little
+  room; chain ends beside the slices' scan pins would free more.
 - The slice's own bench catches only 25 of 30 mutants (83.3%); the 29 of 30
   count on the slice-level bench, which does not count at a release.
 - Size: the estimator is 55% over its planned 19,000 cells.
