@@ -91,8 +91,8 @@ Closed:
   nets named like their buffers, now renamed in the flow).
 
 Open:
-- DRC at every level samples windows: the top's ran on 109 of its 544
-  windows, the slice's on two draws of 36 of its 70, the estimator's on one
+- DRC at every level samples windows: the top's ran on two draws of 109 of
+  its 544 windows (both pass), the slice's on two draws of 36 of its 70, the estimator's on one
   draw. An error outside the drawn windows would not be seen, as the
   fifth pass showed for the slice.
 - The top's clock stage repeats the extraction and route loop of the ECO and
