@@ -165,9 +165,10 @@ What is left
   patch stages, and its partition view parser repeats the one in
   ``flow/xtc_top/clock_procs.tcl``; they go into one file when those stages
   are next rebuilt, which reruns every level after them.
-- The top's DRC ran on 109 of its 544 windows in each full run; a second
-  draw (``--only drc --seed 2``, 109 other windows) passes as well. Windows
-  outside both draws have not been checked.
+- The top's DRC ran on 109 of its 544 windows in each full run; two more
+  draws of 109 windows (``--only drc --seed 2`` and ``--seed 3``) pass as
+  well, and a second draw of the estimator (``--seed 2``, 36 of its 112
+  windows) passes. Windows outside the draws have not been checked.
 - The scan outputs of the slices' chains have 18.0 ps of margin at SS after
   the sizing; their func-mode budget at the top (half a cycle outside) and
   the slice's own output budget (300 ps outside) together leave the top's

@@ -91,9 +91,9 @@ Closed:
   nets named like their buffers, now renamed in the flow).
 
 Open:
-- DRC at every level samples windows: the top's ran on two draws of 109 of
-  its 544 windows (both pass), the slice's on two draws of 36 of its 70, the estimator's on one
-  draw. An error outside the drawn windows would not be seen, as the
+- DRC at every level samples windows: the top's ran on three draws of 109
+  of its 544 windows, the slice's on two draws of 36 of its 70, the
+  estimator's on two draws of 36 of its 112; all pass. An error outside the drawn windows would not be seen, as the
   fifth pass showed for the slice.
 - The top's clock stage repeats the extraction and route loop of the ECO and
   patch stages, and the partition view parser of the clock script; they go
