@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 78.03 x 137.16 um, which places the estimator at its starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+max = 10810

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 45.47 x 137.16 um, which places the slice at its starting utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+max = 6300

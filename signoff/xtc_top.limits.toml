@@ -100,3 +100,9 @@ min = 64
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: 310.66 x 162.54 um, about 2 to 1, with the partitions at their starting utilization
+# and plain channels of 8 um between them
+[[goal]]
+figure = "die_area_um2"
+max = 51000
