@@ -106,15 +106,15 @@ $(call stage_rule,$(1),cts,place-$(1),cts,$(call orfs,$(1)) do-cts,$(call stamps
 $(call stage_rule,$(1),route,cts-$(1),grt route,rm -f $(call stamps,$(1))/eco && $(call orfs,$(1)) do-route,$(call stamps,$(1))/cts)
 $(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),eco,route-$(1),grt route,\
 	rm -f $(call stamps,$(1))/patch && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=route_eco,\
-	$(call stamps,$(1))/route flow/common/route_eco.tcl))
+	$(call stamps,$(1))/route flow/common/route_eco.tcl flow/common/eco_procs.tcl))
 $(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),patch,eco-$(1),grt route,\
 	rm -f $(call stamps,$(1))/clock && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_patch.tcl RUN_LOG_NAME_STEM=route_patch \
 	  && cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_patch.odb,\
-	$(call stamps,$(1))/eco flow/common/route_patch.tcl))
+	$(call stamps,$(1))/eco flow/common/route_patch.tcl flow/common/eco_procs.tcl))
 $(if $(filter $(1),$(CLOCK_LEVELS)),$(call stage_rule,$(1),clock,patch-$(1),grt route,\
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_extract CLOCK_ECO_STEP=extract \
 	  && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_eco CLOCK_ECO_STEP=eco,\
-	$(call stamps,$(1))/patch flow/$(1)/clock_eco.tcl flow/$(1)/clock_procs.tcl))
+	$(call stamps,$(1))/patch flow/$(1)/clock_eco.tcl flow/$(1)/clock_procs.tcl flow/common/eco_procs.tcl))
 $(call stage_rule,$(1),final,$(call routed,$(1))-$(1),final,$(call orfs,$(1)) do-finish do-gds,$(call stamps,$(1))/$(call routed,$(1)))
 endef
 
@@ -253,18 +253,44 @@ flat-timing-fails:
 targets-fails:
 	$(target_dbs) scripts/targets_fails.sh $(STA)/fails/targets
 
-# Sign-off of every level from its routed database, the partitions first,
-# since the top's check of its levels reads their runs, then the project's
-# own scripts. Every step runs, and the target fails if any of them failed.
+# Sign-off of every level from its routed database, then the project's own
+# scripts. The levels are built side by side; the top's sign-off waits for the
+# partitions', since its check of its levels reads their runs. A level's
+# verdict is kept in build/signoff/NAME.status, so that the top still runs
+# when a partition fails. Every step runs, and the target fails if any of
+# them failed.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) scan-shift four-state flat-timing targets
-.PHONY: $(addprefix signoff-,$(LEVELS))
+SIGNOFF_SCRIPTS := scan-shift four-state flat-timing targets
+.PHONY: signoff-levels $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/$*.status
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record >$(BUILD)/signoff/$*.log 2>&1; \
+	  echo $$? >$(BUILD)/signoff/$*.status; tail -n 1 $(BUILD)/signoff/$*.log
+signoff-xtc_top: $(addprefix signoff-,$(PARTITIONS))
+signoff-levels: $(addprefix signoff-,$(LEVELS))
 
 signoff:
-	@status=0; for step in $(SIGNOFF_STEPS); do \
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-levels || status=1; \
+	for level in $(LEVELS); do \
+	  [ "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff: $$level failed"; status=1; }; \
+	done; \
+	for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; exit $$status
+
+# The release bars of every level, and two more DRC draws of each, each run in
+# a folder of its own so that the sign-off runs above stay
+.PHONY: release drc-draws $(addprefix release-,$(LEVELS)) $(addprefix drc-draws-,$(LEVELS))
+release: $(addprefix release-,$(LEVELS))
+$(addprefix release-,$(LEVELS)): release-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$*_release
+DRC_SEEDS := 2 3
+drc-draws: $(addprefix drc-draws-,$(LEVELS))
+$(addprefix drc-draws-,$(LEVELS)): drc-draws-%:
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(BUILD)/signoff/$*_drc$$seed || status=1; \
 	done; exit $$status
 
 clean:

@@ -53,3 +53,8 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 # Power of the top's workload at this instance
 [power]
 workload = "test=workload"
+# The specification's drop analysis assumes 3 mW for each 256x64 memory. In the workload the regressor memory's
+# clocks are gated off while no pass runs, and its Liberty power is 0.129 mW (leakage), so the shortfall of
+# 2.871 mW is added. The four 128x64 accumulator memories give 3.84 mW each in the workload, above the 2.5 mW
+# assumed, and get nothing added.
+macro_mw.fakeram_256x64 = 2.871

@@ -10,68 +10,10 @@ set start [clock seconds]
 # The patch stage after it reads that and writes 5_route.odb for finishing.
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_DIR)/common/eco_procs.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-
-
-# Extract with the sign-off rules and via resistances, for both corners
-# The database keeps no parasitics and its own via resistances, so the
-# finishing stage and sign-off extract from the same state as before.
-proc read_extracted_parasitics {spef} {
-  global block tech
-  set saved {}
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8} {
-    set via [$tech findLayer $layer]
-    lappend saved $via [$via getResistance]
-    $via setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  $block destroyParasitics [$block getNets]
-  foreach {via ohms} $saved {
-    $via setResistance $ohms
-  }
-}
-
-# Count violating endpoints and the worst slack at each corner
-proc report_slack {label} {
-  foreach corner $::env(CORNERS) {
-    foreach {side check} {min hold max setup} {
-      set ends [sta::find_timing_paths -path_delay $side -scenes $corner \
-        -group_path_count 1000000 -slack_max 0]
-      set worst 0.0
-      foreach end $ends {
-        set worst [expr {min($worst, [$end slack] * 1e12)}]
-      }
-      puts [format "ECO %s: %s %s worst %.1f ps, %d endpoints" $label $corner $check $worst [llength $ends]]
-    }
-  }
-}
 
 # Time the routed level with extracted parasitics
-# Parasitics are read again after the constraints, since the SDC asks for
-# clock arrivals and a later set_load only reaches nets read after it.
-set spef_before $::env(OBJECTS_DIR)/route_eco_before.spef
-read_extracted_parasitics $spef_before
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-
-# Leave setup paths that sign-off does not time at the functional period
-# The flow reads the functional SDC with scan enable free, so that shift paths
-# get hold repair. Sign-off holds scan enable at 0 in functional mode and times
-# shift at 10 ns, and its functional mode cuts the paths into the partitions'
-# scan inputs. At the functional period these paths missed setup by up to
-# 213 ps in the top's first ECO, and the setup repair stopped on them
-# (RSZ-0062) before it reached a real miss on the reset input.
-set_false_path -setup -from [get_ports -quiet scan_en]
-set partition_scan_in [get_pins -quiet {u_slice*/scan_in* u_estimator/scan_in*}]
-if {[llength $partition_scan_in]} {
-  set_false_path -setup -to $partition_scan_in
-}
 # The repairs time unchanged nets by their extraction and the nets that they
 # create or change without wire (EST-0027): the estimator's ECO read its
 # output port path at 0 ps after the hold pass and -46.6 ps after its route,
@@ -79,11 +21,10 @@ if {[llength $partition_scan_in]} {
 # stopped the repair after the hold pass (RSZ-0074, a tree from global routes
 # that it could not build), so the margins below cover the new wires, and the
 # patch stage after this one repairs what the route still moves.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_before
-}
-set_propagated_clock [all_clocks]
-report_slack before
+set spef_before $::env(OBJECTS_DIR)/route_eco_before.spef
+eco_extract $spef_before
+eco_constraints $spef_before
+eco_misses ECO before
 report_check_types -max_slew -max_capacitance -violators -digits 1
 report_checks -path_delay min -scenes fast -fields {capacitance slew} -digits 1
 report_checks -path_delay max -scenes slow -digits 1
@@ -94,17 +35,7 @@ source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 
 # Lock every placed cell during the repair
-# The legalizer inside repair_timing otherwise moves cells that the repair did
-# not touch.
-set cells_before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set cells_before [eco_lock_cells]
 
 # Buffer each input port that meets logic directly
 # Scan stitching joined a top scan input straight to the SI pin of its chain's
@@ -330,19 +261,10 @@ if {[catch {repair_timing -setup -setup_margin [expr {max($::env(SETUP_SLACK_MAR
       -skip_buffer_removal -skip_gate_cloning -verbose} message]} {
   puts "ECO repair: setup repair stopped ($message); the patch stage repairs the rest"
 }
-report_slack repaired
+eco_misses ECO repaired
 
 # Legalize the new and resized cells around the others
-foreach inst $locked {
-  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $cells_before
 
 # Count the new and resized cells
 set added 0
@@ -384,58 +306,19 @@ puts "ECO nets: $rerouted nets to route again"
 global_route -congestion_report_file $::env(REPORTS_DIR)/route_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Route with the flow's detailed-route settings
-# The router can stop with DRT-1231 (a pin with no access point). That net
-# loses its wires, and the route runs again.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -drc_report_iter_step 5
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-set route_args [concat -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/route_eco_maze.log $route_args]
-
-proc route_detailed {} {
-  global block route_args
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+)/([^/\s]+)} $text]
-    if {$attempt > 3 || ![llength $pins]} {
-      error $message
-    }
-    foreach {match inst_name pin_name} $pins {
-      set net [[$block findInst $inst_name] findITerm $pin_name]
-      set net [$net getNet]
-      puts "ECO route: DRT-1231 at $inst_name/$pin_name, rerouting [$net getName]"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
+set drc_report $::env(REPORTS_DIR)/route_eco_drc.rpt
+set route_args [eco_route_args $drc_report -output_maze $::env(RESULTS_DIR)/route_eco_maze.log]
 
 set_propagated_clock [all_clocks]
-route_detailed
+eco_detailed_route ECO $route_args
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set antenna_rounds 1
   if {[repair_antennas]} {
-    route_detailed
+    eco_detailed_route ECO $route_args
   }
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    route_detailed
+    eco_detailed_route ECO $route_args
     incr antenna_rounds
   }
 }
@@ -443,53 +326,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
-# Count the router's violations and route the nets in them again
+# Route the nets named in the router's violations again
 # The previous ECO route of the estimator left one M4 short between a net and
 # a memory pin. The nets named in the router's report lose their wires and
 # are routed again, up to twice; the nets around them keep theirs.
-proc drc_violations {} {
-  set report [open $::env(REPORTS_DIR)/route_eco_drc.rpt]
-  set text [read $report]
-  close $report
-  set nets {}
-  foreach {match sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source [split [string trim $sources]] {
-      if {[string match net:* $source]} {
-        set source [string range $source 4 end]
-      }
-      # The database keeps escaped brackets in names; try the name as given,
-      # then unescaped
-      foreach name [list $source [string map {\\ {}} $source]] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL"} {
-          break
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
-        lappend nets [$net getName]
-      }
-    }
-  }
-  return [list [regexp -all -line {^violation type} $text] $nets]
-}
-lassign [drc_violations] violations nets
-puts "ECO route: $violations violations after detailed routing"
-for {set round 1} {$violations && $round <= 2} {incr round} {
-  if {![llength $nets]} {
-    puts "ECO route: no signal net named in the violations"
-    break
-  }
-  puts "ECO route: round $round routes [llength $nets] nets again: [join [lrange $nets 0 19] { }]"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_detailed
-  lassign [drc_violations] violations nets
-  puts "ECO route: $violations violations after round $round"
-}
+eco_mend_violations ECO $drc_report $route_args
 
 # Fill and connect the supplies of the new cells
 filler_placement $::env(FILL_CELLS)
@@ -499,8 +340,9 @@ write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # Time the result with fresh parasitics
 set spef_after $::env(OBJECTS_DIR)/route_eco_after.spef
-read_extracted_parasitics $spef_after
-report_slack after
+eco_extract $spef_after
+eco_read_spef $spef_after
+eco_misses ECO after
 report_check_types -max_slew -max_capacitance -violators -digits 1
 report_checks -path_delay min -scenes fast -fields {capacitance slew} -digits 1
 report_checks -path_delay max -scenes slow -digits 1

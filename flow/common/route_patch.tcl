@@ -15,69 +15,14 @@ set start [clock seconds]
 # The stage reads the ECO's database and writes 5_route.odb, never its input
 read_db $::env(RESULTS_DIR)/5_4_eco.odb
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_DIR)/common/eco_procs.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
-# Extract with the sign-off rules and via resistances, for both corners
-proc patch_extract {spef} {
-  global block tech
-  set saved {}
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8} {
-    set via [$tech findLayer $layer]
-    lappend saved $via [$via getResistance]
-    $via setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  $block destroyParasitics [$block getNets]
-  foreach {via ohms} $saved {
-    $via setResistance $ohms
-  }
-}
-
-# Count the misses at each corner: setup, hold, slew and capacitance
-proc patch_misses {label} {
-  set total 0
-  foreach corner $::env(CORNERS) {
-    foreach {side check} {min hold max setup} {
-      set ends [sta::find_timing_paths -path_delay $side -scenes $corner \
-        -group_path_count 1000000 -slack_max 0]
-      set worst 0.0
-      foreach end $ends {
-        set worst [expr {min($worst, [$end slack] * 1e12)}]
-      }
-      incr total [llength $ends]
-      puts [format "PATCH %s: %s %s worst %.1f ps, %d endpoints" $label $corner $check $worst [llength $ends]]
-    }
-  }
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  puts "PATCH $label: $slew slew and $cap capacitance violations"
-  return [expr {$total + $slew + $cap}]
-}
-
-# Read the constraints as the ECO stage does
-proc patch_constraints {spef} {
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  # Setup paths that sign-off does not time at the functional period, as in
-  # the ECO stage: scan enable, and the partitions' scan inputs at the top
-  set_false_path -setup -from [get_ports -quiet scan_en]
-  set partition_scan_in [get_pins -quiet {u_slice*/scan_in* u_estimator/scan_in*}]
-  if {[llength $partition_scan_in]} {
-    set_false_path -setup -to $partition_scan_in
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set_propagated_clock [all_clocks]
-}
-
+# Time the ECO's result with extracted parasitics, under the ECO's constraints
 set spef_before $::env(OBJECTS_DIR)/route_patch_before.spef
-patch_extract $spef_before
-patch_constraints $spef_before
-set misses [patch_misses before]
+eco_extract $spef_before
+eco_constraints $spef_before
+set misses [eco_misses PATCH before]
 report_check_types -max_slew -max_capacitance -violators -digits 1
 report_checks -path_delay max -scenes slow -digits 1 -fields {capacitance slew}
 
@@ -105,15 +50,7 @@ source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 
 # Lock every placed cell; only new, resized and moved cells are legalized
-set cells_before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set cells_before [eco_lock_cells]
 
 # Repair slew and capacitance, then setup, with margins for the new wires
 set_dont_use $::env(DONT_USE_CELLS)
@@ -129,45 +66,14 @@ set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use $hold_cells
-patch_misses repaired
+eco_misses PATCH repaired
 
 # Legalize the new and resized cells around the others
-foreach inst $locked {
-  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $cells_before
 
 # Find the cells that are new, resized or moved, and route their nets again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    lappend changed $inst
-    puts "PATCH cells: $name added ([[$inst getMaster] getName])"
-  } else {
-    lassign [dict get $cells_before $name] master location
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-      lappend changed $inst
-      puts "PATCH cells: $name from $master to [[$inst getMaster] getName]"
-    }
-  }
-}
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
-      lappend nets [$net getName]
-    }
-  }
-}
-puts "PATCH cells: [llength $changed] changed, [llength $nets] nets with new global routes"
+set nets [eco_cell_nets [eco_changed_cells $cells_before PATCH]]
+puts "PATCH cells: [llength $nets] nets with new global routes"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_patch_congestion.rpt
 
 # Route every net again along its guides
@@ -185,87 +91,14 @@ foreach net [$block getNets] {
 }
 puts "PATCH nets: $rerouted nets to route again"
 
-# Route the changed nets with the flow's detailed-route settings
-# A net whose pin has no access point (DRT-1231) loses its wires and the route
-# runs again.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -drc_report_iter_step 5
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-set route_args [concat -output_drc $::env(REPORTS_DIR)/route_patch_drc.rpt $route_args]
-proc patch_route {} {
-  global block route_args
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+)/([^/\s]+)} $text]
-    if {$attempt > 3 || ![llength $pins]} {
-      error $message
-    }
-    foreach {match inst_name pin_name} $pins {
-      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-      puts "PATCH route: DRT-1231 at $inst_name/$pin_name, rerouting [$net getName]"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-
-# Count the router's violations and the signal nets that they name
-proc patch_violations {} {
-  set report [open $::env(REPORTS_DIR)/route_patch_drc.rpt]
-  set text [read $report]
-  close $report
-  set nets {}
-  foreach {match sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source [split [string trim $sources]] {
-      regsub {^net:} $source {} source
-      foreach name [list $source [string map {\\ {}} $source]] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL"} {
-          break
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
-        lappend nets [$net getName]
-      }
-    }
-  }
-  return [list [regexp -all -line {^violation type} $text] $nets]
-}
-
-# Route, then route the nets named in violations again, up to twice
+# Route with the flow's detailed-route settings, then route the nets named in
+# violations again, up to twice
 # The estimator's patch route kept 17 violations through its last iterations
 # with every other wire in place.
-patch_route
-lassign [patch_violations] violations nets
-puts "PATCH route: $violations violations after detailed routing"
-for {set round 1} {$violations && $round <= 2 && [llength $nets]} {incr round} {
-  puts "PATCH route: round $round routes [llength $nets] nets again: [join [lrange $nets 0 19] { }]"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  patch_route
-  lassign [patch_violations] violations nets
-  puts "PATCH route: $violations violations after round $round"
-}
+set drc_report $::env(REPORTS_DIR)/route_patch_drc.rpt
+set route_args [eco_route_args $drc_report]
+eco_detailed_route PATCH $route_args
+set violations [eco_mend_violations PATCH $drc_report $route_args]
 if {![design_is_routed]} {
   error "The patch left unrouted nets"
 }
@@ -287,11 +120,9 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Time the result with fresh parasitics
 set spef_after $::env(OBJECTS_DIR)/route_patch_after.spef
-patch_extract $spef_after
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_after
-}
-patch_misses after
+eco_extract $spef_after
+eco_read_spef $spef_after
+eco_misses PATCH after
 report_check_types -max_slew -max_capacitance -violators -digits 1
 report_checks -path_delay max -scenes slow -digits 1
 report_checks -path_delay min -scenes fast -digits 1

@@ -24,90 +24,17 @@ set start [clock seconds]
 read_db $::env(RESULTS_DIR)/5_route_patch.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FLOW_DIR)/xtc_top/clock_procs.tcl
+source $::env(FLOW_DIR)/common/eco_procs.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-
-# Extract with the sign-off rules and via resistances
-proc clock_extract {spef} {
-  global block tech
-  set saved {}
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8} {
-    set via [$tech findLayer $layer]
-    lappend saved $via [$via getResistance]
-    $via setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  $block destroyParasitics [$block getNets]
-  foreach {via ohms} $saved {
-    $via setResistance $ohms
-  }
-}
 
 set spef_before $::env(OBJECTS_DIR)/clock_eco_before.spef
 if {$::env(CLOCK_ECO_STEP) eq "extract"} {
-  clock_extract $spef_before
+  eco_extract $spef_before
   puts "CLOCK extract done in [expr {[clock seconds] - $start}] s"
   exit
 }
 if {$::env(CLOCK_ECO_STEP) ne "eco"} {
   utl::error FLW 990 "Unknown clock ECO step $::env(CLOCK_ECO_STEP)."
-}
-
-# Read the constraints as the ECO and patch stages do
-# Setup paths that sign-off does not time at the functional period: the scan
-# enable, and the partitions' scan inputs. Parasitics are read after the
-# constraints, since a later set_load only reaches nets read after it.
-proc clock_constraints {spef} {
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set scan_enable [get_ports scan_en]
-  set partition_scan_in [get_pins {u_slice*/scan_in* u_estimator/scan_in*}]
-  set_false_path -setup -from $scan_enable
-  set_false_path -setup -to $partition_scan_in
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set_propagated_clock [all_clocks]
-}
-
-# Count the misses at each corner: setup, hold, slew and capacitance
-proc clock_misses {label} {
-  foreach corner $::env(CORNERS) {
-    foreach {side check} {min hold max setup} {
-      set ends [sta::find_timing_paths -path_delay $side -scenes $corner \
-        -group_path_count 1000000 -slack_max 0]
-      set worst 0.0
-      foreach end $ends {
-        set worst [expr {min($worst, [$end slack] * 1e12)}]
-      }
-      puts [format "CLOCK %s: %s %s worst %.1f ps, %d endpoints" $label $corner $check $worst [llength $ends]]
-    }
-  }
-  puts "CLOCK $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
-
-# Earliest and latest flop of a partition from its slow view, in ps
-proc clock_partition_tree {master} {
-  foreach library $::env(SLOW_LIB_FILES) {
-    if {[file tail $library] ne "${master}_slow.lib"} {
-      continue
-    }
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-      utl::error FLW 991 "No time unit in $library."
-    }
-    set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.e]+)"\)}
-    if {[regexp "max$pattern" $text -> latest] && [regexp "min$pattern" $text -> earliest]} {
-      return [list [expr {$earliest * $scale}] [expr {$latest * $scale}]]
-    }
-    utl::error FLW 992 "No clock tree path on the clock pin of $library."
-  }
-  utl::error FLW 993 "No slow view of $master."
 }
 
 # Window of the partitions' flops, in ps from the clock port
@@ -119,7 +46,7 @@ proc clock_partition_window {} {
       continue
     }
     set pin [pin_latency [get_pins [$inst getName]/clk] clk]
-    lassign [clock_partition_tree [[$inst getMaster] getName]] first last
+    lassign [partition_tree [[$inst getMaster] getName]] first last
     puts [format "CLOCK: %s pin at %.1f ps, flops from %.1f to %.1f ps" [$inst getName] \
       $pin [expr {$pin + $first}] [expr {$pin + $last}]]
     if {$earliest eq "" || $pin + $first < $earliest} {
@@ -188,8 +115,9 @@ proc clock_balance {target} {
   puts "CLOCK balance: $delayed leaves delayed by $added buffers"
 }
 
-clock_constraints $spef_before
-clock_misses before
+# Read the constraints as the ECO and patch stages do
+eco_constraints $spef_before
+eco_misses CLOCK before
 lassign [clock_report before] top_first top_last part_first part_last
 
 # Open the placement and the global routes for changes
@@ -199,15 +127,7 @@ source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 
 # Lock every placed cell; only new and resized cells are legalized
-set cells_before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set cells_before [eco_lock_cells]
 
 set target [expr {min($part_last - $skew_target, $top_last)}]
 puts [format "CLOCK balance: target %.1f ps" $target]
@@ -293,95 +213,27 @@ set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
-clock_misses repaired
+eco_misses CLOCK repaired
 
 # Legalize the new and resized cells around the others
-foreach inst $locked {
-  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $cells_before
 global_connect
 
 # Find the cells that are new, resized or moved, and route their nets again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    lappend changed $inst
-  } else {
-    lassign [dict get $cells_before $name] master location
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-      lappend changed $inst
-    }
-  }
-}
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-      lappend nets $net
-    }
-  }
-}
-puts "CLOCK cells: [llength $changed] changed, [llength $nets] nets to route again"
+set nets [eco_cell_nets [eco_changed_cells $cells_before CLOCK]]
+puts "CLOCK cells: [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/clock_eco_congestion.rpt
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+eco_unroute $nets
 
-# Route the changed nets with the flow's detailed-route settings
-# The wires of every other net stay. A net whose pin has no access point
-# (DRT-1231) loses its wires and the route runs again.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -drc_report_iter_step 5
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-set route_args [concat -output_drc $::env(REPORTS_DIR)/clock_eco_drc.rpt $route_args]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+)/([^/\s]+)} $text]
-  if {$attempt > 3 || ![llength $pins]} {
-    error $message
-  }
-  foreach {match inst_name pin_name} $pins {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "CLOCK route: DRT-1231 at $inst_name/$pin_name, rerouting [$net getName]"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# Route the changed nets with the flow's detailed-route settings, then the
+# nets named in violations again, up to twice
+# The wires of every other net stay.
+set drc_report $::env(REPORTS_DIR)/clock_eco_drc.rpt
+set route_args [eco_route_args $drc_report]
+eco_detailed_route CLOCK $route_args
+set violations [eco_mend_violations CLOCK $drc_report $route_args]
 if {![design_is_routed]} {
   error "The clock stage left unrouted nets"
-}
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/clock_eco_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/clock_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
 }
 puts "CLOCK route: $violations violations left, see clock_eco_drc.rpt"
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas]} {
@@ -396,11 +248,9 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Time the result on fresh parasitics
 set spef_after $::env(OBJECTS_DIR)/clock_eco_after.spef
-clock_extract $spef_after
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_after
-}
-clock_misses after
+eco_extract $spef_after
+eco_read_spef $spef_after
+eco_misses CLOCK after
 clock_report after
 report_checks -path_delay max -scenes slow -digits 1
 report_checks -path_delay min -scenes fast -digits 1

@@ -2,11 +2,9 @@
 #
 # Shared by the clock tree stage and by the balance after detailed routing.
 
-# Mean clock tree delay of a partition's clock pin from its slow view, in ps
-# The view gives the earliest and the latest flop. The tree builder reads the
-# latest and drives the pin early by it, while the balance below aims the
-# middle of the two at the top's mean.
-proc partition_insertion {master} {
+# Earliest and latest flop of a partition from its slow view, in ps
+# The view gives the clock tree delay to its earliest and its latest flop.
+proc partition_tree {master} {
   foreach library $::env(SLOW_LIB_FILES) {
     if {[file tail $library] ne "${master}_slow.lib"} {
       continue
@@ -20,11 +18,19 @@ proc partition_insertion {master} {
     set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
     set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.e]+)"\)}
     if {[regexp "max$pattern" $text -> latest] && [regexp "min$pattern" $text -> earliest]} {
-      return [expr {($latest + $earliest) / 2.0 * $scale}]
+      return [list [expr {$earliest * $scale}] [expr {$latest * $scale}]]
     }
     utl::error FLW 970 "No clock tree path on the clock pin of $library."
   }
   utl::error FLW 971 "No slow view of $master."
+}
+
+# Mean clock tree delay of a partition's clock pin from its slow view, in ps
+# The tree builder reads the latest flop and drives the pin early by it, while
+# the balance aims the middle of the earliest and the latest at the top's mean.
+proc partition_insertion {master} {
+  lassign [partition_tree $master] earliest latest
+  return [expr {($latest + $earliest) / 2.0}]
 }
 
 # Clock latency at a pin, in ps
