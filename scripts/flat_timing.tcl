@@ -87,6 +87,39 @@ foreach {check side} {setup max hold min} {
     > $out/${check}_crossing_endpoints.rpt
 }
 
+# Write the worst slack through each partition port group
+# A group is the ports of one partition that share a name up to the first
+# underscore and a direction, as the partitions' constraints budget them.
+set groups [dict create]
+foreach pin $boundary {
+  set instance [get_full_name [get_cells -of_objects $pin]]
+  set name [get_property $pin name]
+  regsub {\[.*$} $name {} base
+  if {[regexp {^([a-z]+)_} $base -> prefix]} {
+    set base ${prefix}_*
+  }
+  dict lappend groups [list [dict get $partitions $instance] $base [get_property $pin direction]] $pin
+}
+set file [open $out/boundary.csv w]
+puts $file "# Worst slack through each partition port group, $mode mode, $corner corner: $basis"
+puts $file "# Written by scripts/flat_timing.tcl"
+puts $file "partition,group,direction,pins,setup_ps,hold_ps"
+foreach key [lsort [dict keys $groups]] {
+  set pins [dict get $groups $key]
+  set row [concat $key [llength $pins]]
+  foreach side {max min} {
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      lappend row [format %.1f [get_property [lindex $paths 0] slack]]
+    } else {
+      lappend row unconstrained
+    }
+  }
+  puts $file [join $row ,]
+}
+close $file
+puts "Port groups in $out/boundary.csv"
+
 # Write the summary that the documents quote
 set file [open $out/summary.csv w]
 puts $file "# Flat timing of xtc_top, $mode mode, $corner corner: $basis"

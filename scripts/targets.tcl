@@ -156,9 +156,9 @@ proc inform {name figure basis} {
 # Judge hold buffers and SLVT cells on each level's final database
 # The flow's hold repair names its buffers holdN. The requirements give the
 # hold buffer target for the block, like skew and insertion, so it is judged
-# on the cell area of the whole design: the top's own cells and each
+# on the cell area of the whole design, the top's own cells and each
 # partition's cells once for every instance of it. Each level's own share is
-# printed as well.
+# printed, not judged.
 puts "-- final cells"
 set hold_limit 10.0
 set slvt_limit 28.0
