@@ -163,6 +163,7 @@ puts "-- final cells"
 set hold_limit 10.0
 set slvt_limit 28.0
 set level_areas [dict create]
+set cell_counts [dict create]
 set instances [dict create]
 foreach level {xtc_top xtc_slice xtc_estimator} {
   set path [setting TARGETS_FINAL_$level]
@@ -202,6 +203,8 @@ foreach level {xtc_top xtc_slice xtc_estimator} {
     unmeasured slvt/$level "$slvt_limit%" "$path holds no standard cells"
     continue
   }
+  dict set cell_counts $level $cells
+  inform cells/$level $cells "placed standard cells in $path, fill and taps left out"
   set basis "$holds buffers in $path"
   set is_routed [routed $block]
   if {!$is_routed} {
@@ -240,6 +243,21 @@ if {[llength $missing]} {
   set share [expr {100.0 * $hold_area / $cell_area}]
   judge hold_buffers/design [format "%.2f%%" $share] "under $hold_limit%" [expr {$share < $hold_limit}] \
     "of the cell area of $basis"
+}
+
+# Count the placed cells of the whole design
+# Each partition counts once for every instance of it in the top.
+if {[dict size $cell_counts] == 3 && [dict exists $instances xtc_slice] && [dict exists $instances xtc_estimator]} {
+  set total [dict get $cell_counts xtc_top]
+  set basis "top"
+  foreach level {xtc_slice xtc_estimator} {
+    set count [dict get $instances $level]
+    set total [expr {$total + $count * [dict get $cell_counts $level]}]
+    append basis " + $count $level"
+  }
+  inform cells/design $total "placed standard cells of $basis, against about 109,000 in the requirements"
+} else {
+  unmeasured cells/design "about 109,000" "not every level's final database holds standard cells and the partitions"
 }
 
 # Judge the starting utilization on each partition's placed database, before the tree
