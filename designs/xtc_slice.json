@@ -23,60 +23,22 @@
     "sync": true
   },
   "bench": {
-    "top": "xtc_top_tb",
+    "top": "xtc_slice_tb",
     "files": [
-      "rtl/xtc_top.sv",
-      "rtl/xtc_reset_bridge.sv",
-      "rtl/xtc_input_stage.sv",
-      "rtl/xtc_output_stage.sv",
-      "rtl/xtc_pass_through.sv",
-      "rtl/xtc_pass_stage.sv",
-      "rtl/xtc_monitor_stage.sv",
-      "rtl/xtc_pattern_stop.sv",
-      "rtl/xtc_return_stop.sv",
-      "rtl/xtc_coef_stop.sv",
-      "rtl/xtc_control_stop.sv",
-      "rtl/xtc_tap_stop.sv",
-      "rtl/xtc_tap_pair.sv",
-      "rtl/xtc_register_file.sv",
-      "rtl/xtc_axi_slave.sv",
-      "rtl/xtc_estimator.sv",
-      "rtl/xtc_estimator_control.sv",
-      "rtl/xtc_estimator_sweep.sv",
-      "rtl/xtc_estimator_average.sv",
-      "rtl/xtc_estimator_bank.sv",
-      "rtl/xtc_estimator_walk.sv",
-      "rtl/xtc_estimator_pattern.sv",
-      "rtl/xtc_estimator_regressor.sv",
-      "rtl/xtc_estimator_gradient.sv",
-      "rtl/xtc_estimator_update.sv",
-      "rtl/xtc_estimator_lane.sv",
-      "rtl/xtc_estimator_term.sv",
-      "rtl/xtc_estimator_product.sv",
-      "rtl/xtc_estimator_sum.sv",
-      "rtl/xtc_accum_ram.sv",
-      "rtl/xtc_regressor_ram.sv",
       "tb/xtc_tb_pkg.sv",
-      "tb/xtc_top_tb.sv"
+      "tb/xtc_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=datapath",
-      "+test=axi",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=pattern_port",
-      "+test=pattern_pass",
-      "+test=coef_pass",
-      "+test=sweep_error",
-      "+test=pass_through"
-    ],
-    "instance": "dut.u_slice0"
+      "+test=pattern_add",
+      "+test=pattern_drop",
+      "+test=reset",
+      "+test=pattern_port_slice"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/xtc_model.py",

@@ -39,11 +39,6 @@ output_ns = [-0.031, 3.3]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The estimator's regressor buffer, for the top bench in which the slice is tested
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
 # Scan flops and chains are added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
@@ -51,14 +46,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, so the RTL ties scan_out low"
 
-# Power of the top's workload at this instance
+# Power of the slice's own workload, at which the top counts each slice
 [power]
 workload = "test=workload"
-
-# Slice bench of the pattern port
-# Sets and adds that arrive during the clear after reset, and a second add that meets a pending one, cannot reach
-# a slice from the top's ports, so the top's bench leaves that logic untested.
-[[extra_bench]]
-top = "xtc_slice_tb"
-files = ["tb/xtc_slice_tb.sv"]
-plusargs = ["+test=pattern_port_slice"]
