@@ -253,6 +253,53 @@ flat-timing-fails:
 targets-fails:
 	$(target_dbs) scripts/targets_fails.sh $(STA)/fails/targets
 
+# Hand-off views of every level from its final database
+# The views read the final databases as they stand and run no stage, so a
+# missing file fails the target. Each Liberty corner is written in a session of
+# its own, because with several corners loaded every model gets the slow
+# clock-to-output. The sessions log to the views folder, so that the levels'
+# own folders stay as the stages left them.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_THREADS := 4
+views_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(VIEW_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' LOG_DIR=$(VIEWS)/logs/$(1)
+view_inputs = $(foreach level,$(LEVELS),$(addprefix $(call results,$(level))/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds)) \
+	$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(call results,$(level))/$(level)_$(corner).lib)) \
+	$(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc) \
+	runs/clock_table_slow.rst runs/clock_table_fast.rst
+check_gds_args = --top xtc_top --def $(call results,xtc_top)/6_final.def \
+	--partition xtc_slice=4 --partition xtc_estimator=1 \
+	$(foreach level,$(PARTITIONS),--partition-def $(level)=$(call results,$(level))/6_final.def) \
+	--memory fakeregfile_128x64=12 --memory fakeram_256x64=1
+
+.PHONY: views check-gds check-gds-fails
+views:
+	@status=0; for file in $(view_inputs); do \
+	  [ -s $$file ] || { echo "views: FAIL, $$file is missing"; status=1; }; \
+	done; exit $$status
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	@for level in $(LEVELS); do for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$level at the $$corner corner, log in $(VIEWS)/logs/$$level/$$corner.log"; \
+	  $(call views_orfs,$$level) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=$$corner \
+	    CORNERS=$$corner VIEWS_OUT=$(VIEWS) >/dev/null \
+	    || { tail -n 5 $(VIEWS)/logs/$$level/$$corner.log; echo "views: FAIL, $$level at $$corner"; exit 1; }; \
+	  for mode in func shift; do \
+	    echo "views: $$level $$mode constraints at the $$corner corner, log in $(VIEWS)/logs/$$level/$${mode}_$$corner.log"; \
+	    $(call views_orfs,$$level) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=$${mode}_$$corner \
+	      CORNERS=$$corner VIEWS_OUT=$(VIEWS) VIEWS_MODE=$$mode PROJECT_DIR=$(CURDIR) >/dev/null \
+	      || { tail -n 5 $(VIEWS)/logs/$$level/$${mode}_$$corner.log; echo "views: FAIL, $$level $$mode at $$corner"; exit 1; }; \
+	  done; \
+	done; done
+	@PYTHON_EXE=$(PYTHON_EXE) scripts/views.sh $(VIEWS) xtc_top=$(call results,xtc_top) \
+	  $(foreach level,$(PARTITIONS),$(level)=$(call results,$(level)))
+	@$(MAKE) --no-print-directory check-gds
+check-gds:
+	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS)/xtc_top.gds $(check_gds_args)
+check-gds-fails:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/check_gds_fails.sh $(VIEWS)/xtc_top.gds $(BUILD)/check_gds_fails $(check_gds_args)
+
 # Sign-off of every level from its routed database, then the project's own
 # scripts. The levels are built side by side; the top's sign-off waits for the
 # partitions', since its check of its levels reads their runs. A level's
