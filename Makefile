@@ -149,14 +149,17 @@ ci:
 	$(MAKE) --no-print-directory -j 5 ci-early check-floorplan-xtc_slice check-floorplan-fails
 	@echo "ci: pass"
 
-# Lock, design and bench of every level, with mutants and coverage on the top (the
-# partitions are tested where they stand, in the top's bench)
+# Lock, design and bench of every level, with mutants and coverage on the top and
+# on the slice, which has a bench of its own (the estimator is tested where it
+# stands, in the top's bench)
 .PHONY: $(addprefix ci-sources-,$(LEVELS))
 ci-sources: $(addprefix ci-sources-,$(LEVELS))
 ci-sources-xtc_top:
 	signoff run signoff/xtc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI)/xtc_top
-$(addprefix ci-sources-,$(PARTITIONS)): ci-sources-%:
-	signoff run signoff/$*.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI)/$*
+ci-sources-xtc_slice:
+	signoff run signoff/xtc_slice.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI)/xtc_slice
+ci-sources-xtc_estimator:
+	signoff run signoff/xtc_estimator.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI)/xtc_estimator
 
 # The slice through global placement, with its constraint, macro and supply checks
 ci-flow: global-xtc_slice
