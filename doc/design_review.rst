@@ -10,7 +10,11 @@ reviewed in the same way, and rows C1 to C6 come from that second review. Every
 row was fixed in the plan or in the design.
 
 Testbench runs are named as in the top-level testbench (``+test=NAME``). Flow
-and sign-off runs are named by the check they make.
+and sign-off runs are named by the check they make. Every testbench run and
+check in the last column passed in the clean run of release 1.0 (``make
+signoff`` and ``make release`` at commit 3870ddf, and ``make ci``). The power
+figure of the first placement (R8) was not measured again. It is kept in the
+first placement's run record.
 
 .. list-table::
    :header-rows: 1

@@ -14,8 +14,9 @@ Hand-off views
 ==============
 
 ``make views`` builds the views from the final databases of all levels and
-writes them to ``build/views/``. In the file names ``LEVEL`` stands for
-``xtc_top``, ``xtc_slice`` or ``xtc_estimator``.
+writes them to ``build/views/``. It runs no flow stage, so a missing database
+fails it. In the file names ``LEVEL`` stands for ``xtc_top``, ``xtc_slice`` or
+``xtc_estimator``.
 
 .. list-table::
    :header-rows: 1
@@ -41,14 +42,90 @@ writes them to ``build/views/``. In the file names ``LEVEL`` stands for
      - ``LEVEL.spef``
      - Parasitics extracted from the final layout of each level
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of each level by mode. Those of the partitions hold their
-       port budgets.
+     - ``LEVEL_func_ss.sdc`` to ``LEVEL_shift_ff.sdc``
+     - Constraints of each level by mode and corner, with every port budget
+       resolved against a reference register's clock pin. Those of the
+       partitions hold their port budgets.
+   * - SDC sources
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``xtc_top_func_partitions.sdc``
+     - The project's constraint files as written. The top's functional mode
+       reads both of its files.
+   * - Clock table
+     - ``clock_table_slow.rst``, ``clock_table_fast.rst``,
+       ``clock_table_func_slow.csv``, ``clock_table_func_fast.csv``
+     - Insertion at each partition clock port and each memory clock pin, and
+       the arrival spread across all flops, from flat extracted timing
+   * - Manifest
+     - ``MANIFEST.txt``
+     - Size, checksum, writer and source database of every file, and the
+       commit that the views were built from
 
-The clock table, which gives the insertion at each partition clock port and each
-memory clock pin and the arrival spread across all flops, is handed over with the
-views. The memory views of the kit have a single corner, so any figure that
-depends on memory timing or power is an estimate.
+The timing models are written from the final layout with its extracted
+parasitics and propagated clocks, with a clock source latency of 0 and without
+the ports' driving cells. Their clock-to-output arcs count from the clock pin
+and include the block's own tree, so time the block with propagated clocks.
+The constraint sources count the port budgets from the mean clock arrival of
+the layout through the sign-off command's SDC library (``/opt/signoff/sdc.tcl``),
+so use the resolved files, which name the register whose clock pin sits at that
+mean arrival and need nothing else. The memory views of the kit have a single
+corner, so any figure that depends on memory timing or power is an estimate.
+
+``make check-gds``, which ``make views`` runs last, reads the assembled GDS back
+and checks its top cell, the four slices and the estimator with their layout,
+the 13 memories and the die against the top's DEF. The kit has no layout for
+its memories, so their cells are empty.
+
+Pins
+====
+
+Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on
+the south and north edges, with neighbouring pins on alternating layers. The
+positions below run from the die's south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 20 24
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position (um)
+   * - South
+     - ``dsp_data``, ``pass_in``, ``dsp_valid``, ``dsp_frame``, ``rst_n``
+     - M5, M7
+     - 85.8 to 298.5
+   * - South
+     - ``clk``
+     - M5
+     - 155.3
+   * - North
+     - ``dac_data``, ``pass_out``, ``dac_valid``
+     - M5, M7
+     - 92.6 to 299.6
+   * - West
+     - ``mon_data``, ``mon_phase``, ``mon_valid``
+     - M4, M6
+     - 57.2 to 84.1
+   * - West
+     - ``scan_en``, and bits 0 to 4, 10 to 21 and 34 to 41 of ``scan_in``
+       and ``scan_out``
+     - M4, M6
+     - 17.5 to 54.6
+   * - East
+     - ``s_axi_*``, ``axi_rst_n``
+     - M4, M6
+     - 37.5 to 149.6
+   * - East
+     - ``axi_clk``
+     - M4
+     - 83.7
+   * - East
+     - Bits 5 to 9 and 22 to 33 of ``scan_in`` and ``scan_out``
+     - M4, M6
+     - 17.4 to 34.8
+
+The LEF view gives each pin's exact shape. VDD and VSS are M9 straps across
+the whole die (see Power).
 
 Clocks
 ======
@@ -74,8 +151,12 @@ Clocks
 The block times the two clocks as synchronous 2:1 and has no synchronizer
 between them. Any misalignment between the two pins must therefore stay well
 within the hold uncertainty of 8 ps that the block is timed with. The block
-balances both trees internally, to an insertion of about 450 ps at the slow
-corner and at most 600 ps.
+balances both trees internally. In the clean run the core-clock flops of all
+levels lie from 379.2 to 457.5 ps after the ``clk`` pin at the slow corner
+(78.3 ps of skew) and from 229.2 to 294.8 ps at the fast corner, and the
+``axi_clk`` flops from 418.8 to 423.2 ps at the slow corner. The clock tables
+in the views (and ``runs/clock_table_slow.rst`` and ``runs/clock_table_fast.rst``)
+give the insertion at each partition clock port and each memory clock pin.
 
 In scan shift both pins run at 100 MHz. The block has no other clock.
 
@@ -85,8 +166,9 @@ I/O timing
 Port delays count from the mean clock arrival at the block's port registers, not
 from the clock pin. The registers outside the block that send to and receive from
 these ports are therefore taken to share the balanced arrival of the block's
-port registers, about 450 ps after the pin edge at the slow corner. The chip's
-clock tree must deliver that arrival to them.
+port registers, 373 ps after the ``clk`` pin edge at the slow corner and
+238 ps at the fast corner in the clean run (396 ps and 234 ps for ``axi_clk``).
+The chip's clock tree must deliver that arrival to them.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +210,185 @@ clock tree must deliver that arrival to them.
      - both
      - West, east
 
-The earliest arrival of an input is the reference edge itself. Each port is
-driven and loaded as a ``BUFx2_ASAP7_75t_R`` with 5 fF.
+The block was closed with a minimum delay of 0 ps on every port. An input may
+therefore change at the reference edge itself, and an output needs no hold time
+outside the block. Each port is driven and loaded as a ``BUFx2_ASAP7_75t_R``
+with 5 fF.
+
+Partition budgets
+=================
+
+Each partition is timed on its own against budgets at its ports, counted from
+the mean clock arrival of its own port registers. The maximum is the delay
+outside the partition before its input register or after its output register.
+The minimum is negative, because the top may launch up to 50 ps before the
+partition's mean arrival at the slow corner (scaled by 0.7 at TT and 0.5 at
+FF), and flat timing loses another 6 ps against a partition's own run. In shift
+mode the scan ports get 3.3 ns outside. The budgets are in
+``constraints/xtc_slice_func.sdc`` and ``constraints/xtc_estimator_func.sdc``
+(and their ``_shift`` files), and the resolved views carry them.
+
+The last two columns give the worst slack that flat timing of the whole block
+finds through each group (setup at SS and hold at FF, ``func`` mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 8 11 13 11 11
+
+   * - Partition, constraints
+     - Ports
+     - Direction
+     - Maximum outside (ps)
+     - Minimum outside (ps), SS / TT / FF
+     - Flat setup slack at SS (ps)
+     - Flat hold slack at FF (ps)
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Coefficients in (``coef_data``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 47.1
+     - 209.9
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Coefficient write (``coef_write``, ``coef_wdata``)
+     - output
+     - 300
+     - -56 / -41 / -31
+     - 488.5
+     - 64.8
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Control (``ctl_*``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 235.4
+     - 104.0
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Monitor (``mon_*``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 306.5
+     - 81.6
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Pattern completions (``pat_done``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 217.3
+     - 123.6
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Pattern port out (``pat_valid`` to ``pat_data``)
+     - output
+     - 300
+     - -56 / -41 / -31
+     - 107.5
+     - 100.6
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Reset (``rst_n``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 3.3
+     - 343.9
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``, ``xtc_estimator_shift.sdc``
+     - Scan in (``scan_en``, ``scan_in``)
+     - input
+     - 300 (3,300 in shift)
+     - -56 / -41 / -31
+     - shift only
+     - shift only
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``, ``xtc_estimator_shift.sdc``
+     - Scan out (``scan_out``)
+     - output
+     - 300 (3,300 in shift)
+     - -56 / -41 / -31
+     - 45.6
+     - 147.6
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Status (``sts_*``)
+     - output
+     - 300
+     - -56 / -41 / -31
+     - 455.4
+     - 74.7
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Tap samples (``tap_data``, ``tap_group``, ``tap_phase``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 206.8
+     - 102.1
+   * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
+     - Tap select (``tap_sel``)
+     - output
+     - 300
+     - -56 / -41 / -31
+     - 180.7
+     - 84.1
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``
+     - Coefficients (``coef_data``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 136.2
+     - 167.3
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``
+     - Sample in (``in_data``, ``in_guard_*``, ``in_valid``, ``in_phase``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 34.5
+     - 83.4
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``
+     - Sample out (``out_data``, ``out_valid``)
+     - output
+     - 300
+     - -56 / -41 / -31
+     - 370.6
+     - 5.1
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``
+     - Pattern port in (``pat_valid`` to ``pat_last``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 121.4
+     - 151.4
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``
+     - Pattern status (``pat_busy``, ``pat_done``, ``pat_drop``)
+     - output
+     - 300
+     - -56 / -41 / -31
+     - 357.3
+     - 59.2
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``
+     - Reset (``rst_n``)
+     - input
+     - 300
+     - -56 / -41 / -31
+     - 89.5
+     - 234.5
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``, ``xtc_slice_shift.sdc``
+     - Scan in (``scan_en``, ``scan_in``)
+     - input
+     - 300 (3,300 in shift)
+     - -56 / -41 / -31
+     - shift only
+     - shift only
+   * - ``xtc_slice``, ``xtc_slice_func.sdc``, ``xtc_slice_shift.sdc``
+     - Scan out (``scan_out``)
+     - output
+     - 300 (3,300 in shift)
+     - -56 / -41 / -31
+     - 14.4
+     - 105.9
+
+Every group meets its budget in flat timing, so no budget is contradicted
+there. The tightest are the slice's sample outputs at FF (+5.1 ps of hold) and
+the estimator's reset input at SS (+3.3 ps of setup). The scan inputs are timed
+in shift mode only, because the top's functional mode cuts the paths into the
+partitions' scan inputs. These figures come from ``make flat-timing`` of the
+clean run (``make signoff`` at commit 3870ddf).
 
 Power
 =====
@@ -138,11 +397,44 @@ The top's mesh on M8 and M9 assumes flip-chip bumps on a 50 um grid for each
 rail, VSS half a pitch from VDD in both directions, each bump feeding the M9
 straps under its 16 um pad. Eighteen bumps of each rail then land on the block.
 M8 and M9 both carry a strap of each rail every 5.4 um, so each pad lies over
-three straps of its rail, which gives 54 VDD and 51 VSS feed points
-(``scripts/bump_sources.tcl`` writes them from the top's database into the
-sign-off configuration). The static drop limit of 3% per rail is split as
-2.5% in the top and 0.5% in each partition, and that split assumes those bumps.
-Fewer or more distant feeds can exceed the top's share.
+three straps of its rail, which gives 54 VDD and 51 VSS feed points. The static
+drop limit of 3% per rail is split as 2.5% in the top and 0.5% in each
+partition, and that split assumes those bumps. Fewer or more distant feeds can
+exceed the top's share.
+
+The drop analysis takes each memory at no less than 2.5 mW (128x64) or 3 mW
+(256x64). Where the workload gives a memory less, the difference is added to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 18 20
+
+   * - Level
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - ``xtc_slice``
+     - 18.97
+     - 0.29%
+     - 0.32%
+     - 0.5%
+   * - ``xtc_estimator``
+     - 27.42
+     - 0.38%
+     - 0.30%
+     - 0.5%
+   * - ``xtc_top``, partitions included
+     - 121.33
+     - 2.11%
+     - 1.78%
+     - 2.5%
+
+Power is at TT on each level's workload. The top counts each partition at its
+own run's power. The figures come from the clean run's ``signoff run`` of each
+level (``make signoff`` at commit 3870ddf). The drops of a partition and the
+top add, so the worst path from a bump to a cell loses at most 2.11% + 0.38%
+of VDD, within the 3% of the requirements.
 
 Resets
 ======
@@ -182,10 +474,37 @@ Scan
 
 The modes are ``func`` and ``shift``. In ``func`` mode ``scan_en`` must be 0. In
 ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate
-is open. The 42 chains each hold at most 400 flops of one clock domain, and each
-partition chain has its own pair of pins. The order of the chains on
-``scan_in`` and ``scan_out`` is given in the xtc_top interface specification,
-section Scan.
+is open. Each chain holds flops of one clock domain, and each partition chain
+has its own pair of pins. The chains invert along their length wherever a scan
+flop's inverted output feeds the next one, so compare against the pattern that
+the shift simulation expects, not the one shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops a chain
+   * - 8 to 0
+     - Top level
+     - ``clk``
+     - 343 or 344
+   * - 9
+     - Top level
+     - ``axi_clk``
+     - 92
+   * - 15 to 10, 21 to 16, 27 to 22, 33 to 28
+     - ``u_slice0`` to ``u_slice3``
+     - ``clk``
+     - 265
+   * - 41 to 34
+     - ``u_estimator``
+     - ``clk``
+     - 289
+
+The 42 chains hold 11,858 flops.
 
 Latency
 =======
@@ -193,3 +512,21 @@ Latency
 A word on ``dsp_data`` reaches ``dac_data`` 8 ``clk`` cycles later, whatever
 the data and the settings. The host aligns its transmit timing to this
 latency. ``pass_out`` follows ``pass_in`` by 2 cycles.
+
+What sign-off leaves unchecked
+==============================
+
+* DRC runs on sampled windows of each layout. The clean run drew three sets of
+  109 of the top's 544 windows, three sets of 36 of the slice's 70 and three
+  sets of 36 of the estimator's 112. An error outside the drawn windows would
+  not be seen.
+* The memories have typical-only timing views and no layout in the kit. Every
+  timing figure that involves a memory pin, and the memories' power, are
+  estimates.
+* The drop analysis is static. Dynamic drop and current density (the kit
+  gives no current limits) are not analysed.
+* Power comes from a workload without cell delays, so glitch power is left out.
+* The Liberty view of ``xtc_top`` reports its clock pin's tree delays out of
+  order (the minimum above the maximum). Time the block with propagated clocks
+  and the arcs as given, not with ideal clocks.
+

@@ -426,9 +426,9 @@ that is the area the block takes. Each level's own share is printed beside it.
 The partitions are sized to stay under 10% on their own. The estimator has the
 least room, because its inputs also need hold buffers for the port budgets
 below. The partition fixes the hold of its inputs itself, and the top fixes
-hold in its bands. The top's own share is higher (14.53% on the sixth
-pass), because its input-port registers take data from the pins with a minimum
-input delay of 0 ps at their mean clock arrival, and most of its 3,404 hold
+hold in its bands. The top's own share is higher (14.24% in the clean
+run), because its input-port registers take data from the pins with a minimum
+input delay of 0 ps at their mean clock arrival, and most of its 3,285 hold
 buffers sit on those inputs. The README lists this share as a weakness. SLVT
 cells are used where timing needs them, up to 28% of the cells at each level.
 

@@ -303,6 +303,36 @@ typical-only view and are estimates.
      - 0 (109 of 544 windows)
      - 2,390.1
      - sixth_pass
+   * - clean run, slice
+     - ``xtc_slice``
+     - GDS from an empty build folder, sign-off and release (SIGNOFF PASS)
+     - +21.2
+     - 0
+     - +10.1 at FF
+     - 0
+     - 0 (3 draws of 36 of 70 windows)
+     - 2,850.8
+     - clean_run
+   * - clean run, estimator
+     - ``xtc_estimator``
+     - GDS after ECO and patch, sign-off and release (SIGNOFF PASS)
+     - +36.4
+     - 0
+     - +16.9 at FF
+     - 0
+     - 0 (3 draws of 36 of 112 windows)
+     - 3,987.2
+     - clean_run
+   * - clean run, top
+     - ``xtc_top``
+     - GDS after ECO, patch and clock stage, sign-off and release (SIGNOFF PASS)
+     - +13.0
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0 (3 draws of 109 of 544 windows)
+     - 2,354.9
+     - clean_run
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and

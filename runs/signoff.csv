@@ -6,15 +6,15 @@ xtc_estimator,core_area_um2,10471.4
 xtc_estimator,die_area_um2,10702.6
 xtc_estimator,excepted_endpoints,0
 xtc_estimator,exceptions,2
-xtc_estimator,hold_slack_ns,0.01546
+xtc_estimator,hold_slack_ns,0.016938
 xtc_estimator,period_ns,0.941
-xtc_estimator,power_mw,24.5553
-xtc_estimator,setup_slack_ns,0.043393
+xtc_estimator,power_mw,27.422
+xtc_estimator,setup_slack_ns,0.036361
 xtc_estimator,synth_cells,29383
 xtc_estimator,timed_endpoints,10770
-xtc_estimator,wire_length_um,127384
-xtc_slice,bench_latency_cycles,8
-xtc_slice,bench_samples_per_cycle,64
+xtc_estimator,wire_length_um,127105
+xtc_slice,bench_latency_cycles,5
+xtc_slice,bench_samples_per_cycle,16
 xtc_slice,cell_area_um2,2850.81
 xtc_slice,core_area_um2,6040.32
 xtc_slice,die_area_um2,6236.39
@@ -22,22 +22,22 @@ xtc_slice,excepted_endpoints,0
 xtc_slice,exceptions,2
 xtc_slice,hold_slack_ns,0.010067
 xtc_slice,period_ns,0.941
-xtc_slice,power_mw,16.5091
+xtc_slice,power_mw,18.9725
 xtc_slice,setup_slack_ns,0.021242
 xtc_slice,synth_cells,20436
 xtc_slice,timed_endpoints,6962
 xtc_slice,wire_length_um,85610.3
 xtc_top,bench_latency_cycles,8
 xtc_top,bench_samples_per_cycle,64
-xtc_top,cell_area_um2,2390.13
+xtc_top,cell_area_um2,2354.93
 xtc_top,core_area_um2,49985.1
 xtc_top,die_area_um2,50495
 xtc_top,excepted_endpoints,32
 xtc_top,exceptions,3
-xtc_top,hold_slack_ns,0.006187
+xtc_top,hold_slack_ns,0.007721
 xtc_top,period_ns,0.941
-xtc_top,power_mw,108.802
-xtc_top,setup_slack_ns,0.017994
+xtc_top,power_mw,121.326
+xtc_top,setup_slack_ns,0.012961
 xtc_top,synth_cells,9568
 xtc_top,timed_endpoints,17120
-xtc_top,wire_length_um,242703
+xtc_top,wire_length_um,240965
