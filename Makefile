@@ -53,8 +53,13 @@ floorplan_files = $(addprefix flow/common/,scan_swap.tcl pins.tcl macros.tcl pac
 global_files = $(addprefix flow/common/,scan_stitch.tcl package.tcl supplies.tcl) $(wildcard flow/$(1)/bands.tcl)
 cts_files = flow/common/macro_clock.tcl $(wildcard flow/$(1)/clock_procs.tcl)
 
-.PHONY: all synth floorplan place cts route eco patch clock final abstract ci clean signoff
+.PHONY: all synth floorplan place cts route eco patch clock final abstract ci clean signoff stages
 all: final
+
+# What a build would run, stage by stage, without running it
+stages:
+	@rm -rf $(BUILD)/stages
+	@$(MAKE) --no-print-directory -j1 $(addprefix stage-final-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -67,20 +72,26 @@ clock: $(addprefix clock-,$(CLOCK_LEVELS))
 final: $(addprefix final-,$(LEVELS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
-# Run one stage when the hash of its inputs differs from the last good run
+# The input hash of one stage
 # The settings dump is locked, since two make runs may check one level at once.
-# $(1) level, $(2) stage, $(3) prerequisites, $(4) ORFS stages whose settings
-# count, $(5) command, $(6) further input files
-define stage_rule
-.PHONY: $(2)-$(1)
-$(2)-$(1): $(3)
-	@mkdir -p $(call stamps,$(1))
-	@hash=$$$$( ( flock 9; \
+# $(1) level, $(4) ORFS stages whose settings count, $(6) further input files
+stage_hash = ( flock 9; \
 	    rm -f $(BUILD)/$(1)/objects/asap7/$(1)/$(VARIANT)/vars.*; \
 	    $(call orfs,$(1)) vars >/dev/null && \
 	    tclsh flow/common/stamp.tcl $(BUILD)/$(1)/objects/asap7/$(1)/$(VARIANT)/vars.tcl "$(4)" \
 	      $(CURDIR) $(BUILD)/$(1) NUM_CORES=$(call cores,$(1)) "TOOLS=$(TOOLS)" $(6) \
-	  ) 9>$(call stamps,$(1))/.lock ) || exit 1; \
+	  ) 9>$(call stamps,$(1))/.lock
+
+# Run one stage when the hash of its inputs differs from the last good run
+# $(1) level, $(2) stage, $(3) prerequisites, $(4) ORFS stages whose settings
+# count, $(5) command, $(6) further input files
+# stage-NAME-LEVEL runs nothing: it says whether the stage is up to date, has
+# changed inputs, or follows a stage that will run (make stages).
+define stage_rule
+.PHONY: $(2)-$(1) stage-$(2)-$(1)
+$(2)-$(1): $(3)
+	@mkdir -p $(call stamps,$(1))
+	@hash=$$$$( $(stage_hash) ) || exit 1; \
 	if [ "$$$$hash" = "$$$$(cat $(call stamps,$(1))/$(2) 2>/dev/null)" ]; then \
 	  echo "$(1) $(2): up to date"; \
 	else \
@@ -91,6 +102,19 @@ $(2)-$(1): $(3)
 	  echo $$$$hash > $(call stamps,$(1))/$(2) && \
 	  echo "$(1) $(2): done in $$$$(( $$$$(date +%s) - start )) s"; \
 	fi
+stage-$(2)-$(1): $(addprefix stage-,$(3))
+	@mkdir -p $(call stamps,$(1)) $(BUILD)/stages
+	@hash=$$$$( $(stage_hash) 2>/dev/null ) || hash=none; \
+	state="up to date"; \
+	for before in $(3); do \
+	  [ "$$$$(cat $(BUILD)/stages/$$$$before)" = "up to date" ] || state="after a stage that runs"; \
+	done; \
+	if [ "$$$$state" = "up to date" ] && [ "$$$$hash" != "$$$$(cat $(call stamps,$(1))/$(2) 2>/dev/null)" ]; then \
+	  state="inputs changed"; \
+	  [ -s $(call stamps,$(1))/$(2) ] || state="not built"; \
+	fi; \
+	echo "$$$$state" > $(BUILD)/stages/$(2)-$(1); \
+	echo "$(1) $(2): $$$$state"
 endef
 
 # Stages of every level
@@ -127,7 +151,7 @@ define abstract_rule
 $(call stage_rule,$(1),abstract,$(call abstract_stage,$(1))-$(1),generate_abstract,\
 	$(foreach corner,$(ABSTRACT_CORNERS),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_SOURCE=$(call abstract_from,$(1)) CORNERS=$(corner) &&) true,\
-	$(call stamps,$(1))/$(call abstract_stage,$(1)) flow/common/abstract.tcl ABSTRACT_SOURCE=$(call abstract_from,$(1)))
+	$(call stamps,$(1))/$(call abstract_stage,$(1)) flow/common/abstract.tcl flow/common/timing_model.tcl ABSTRACT_SOURCE=$(call abstract_from,$(1)))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rule,$(level))))
 
@@ -345,3 +369,23 @@ $(addprefix drc-draws-,$(LEVELS)): drc-draws-%:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Release 1.1: the functional ECO of the register file
+# rtl/, tb/ and model/ stay as release 1.0 has them. The ECO's changes are
+# patches in eco/, applied here to a copy under build/eco1, which the ECO's
+# design file, synthesis and bench read.
+ECO_SRC := $(BUILD)/eco1
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+.PHONY: eco-sources
+eco-sources:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb model $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  [ -s $$patch ] || { echo "eco-sources: FAIL, $$patch is missing"; exit 1; }; \
+	  patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -F0 <$$patch \
+	    || { echo "eco-sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new >/dev/null; then \
+	  rm -rf $(ECO_SRC).new; echo "eco-sources: up to date in $(ECO_SRC)"; \
+	else \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && echo "eco-sources: $(ECO_PATCHES) applied in $(ECO_SRC)"; \
+	fi

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/common/timing_model.tcl
 set corner $::env(CORNERS)
 set stage $::env(ABSTRACT_SOURCE)
 puts "Abstract of $::env(DESIGN_NAME) at the $corner corner from $stage"
@@ -32,7 +33,6 @@ if {$stage_number >= 4} {
 # Write the views
 # The source latency is left to the top, which times the block's clock port.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_level_model $corner $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 puts "Abstract: wrote $::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef"

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/common/timing_model.tcl
 set level $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
@@ -49,7 +50,7 @@ set_propagated_clock [all_clocks]
 # Write the timing model
 # The source latency is left to the chip, which times the block's clock port.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name ${level}_$suffix $out/${level}_$suffix.lib
+write_level_model $corner ${level}_$suffix $out/${level}_$suffix.lib
 puts "Views: wrote ${level}_$suffix.lib"
 
 # Write the abstract with the typical model
