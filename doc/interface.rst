@@ -487,8 +487,9 @@ whole word whatever the strobes. Bits not listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5854_0101
-     - ``[31:16]`` 0x5854, ``[15:8]`` 0x01, ``[7:0]`` number of kernels
+     - 0x5854_0201 (0x5854_0101 in release 1.0)
+     - ``[31:16]`` 0x5854, ``[15:8]`` release: 0x02 from release 1.1 (0x01 in
+       release 1.0), ``[7:0]`` number of kernels
    * - 0x004
      - ``PERIOD``
      - RW
@@ -582,12 +583,26 @@ multiple of four. A write to ``ID`` is ignored and answered OKAY.
    * - 19
      - ``SWEEP_ERROR``
      - Sticky. A pass ended on a sweep error.
+   * - 20
+     - ``PASS_DONE``
+     - Release 1.1. Sticky. Set in the cycle in which ``PASS_BUSY`` clears at
+       the end of a pass, whether the pass ended normally or on a sweep error.
+       A refused ``PASS`` write never sets it. Reads 0 in release 1.0.
 
 Writing 1 to a sticky bit clears it, and the strobe of byte 2 must be set. When
-a sticky bit is set and cleared in the same cycle, the set wins.
+a sticky bit is set and cleared in the same cycle, the set wins. A core reset
+clears every sticky bit; the AXI reset alone clears none.
 ``PASS_BUSY`` is held in the register file from the accepted ``PASS`` write, so
 there is no cycle in which a pass has been started and ``PASS_BUSY`` still reads
 0.
+
+From release 1.1, ``PASS_DONE`` tells firmware that a pass has ended. Because it
+is set in the same cycle in which ``PASS_BUSY`` clears, no ``STATUS`` read
+between an accepted ``PASS`` write and the next clear of ``PASS_DONE`` shows
+both ``PASS_BUSY`` and ``PASS_DONE`` clear. Firmware clears ``PASS_DONE`` (write
+0x0010_0000 with the strobe of byte 2) before it writes ``PASS``, and then polls
+until ``PASS_DONE`` is set. A ``PASS`` write answered with SLVERR leaves
+``PASS_DONE`` as it was.
 
 Refused accesses
 ----------------
