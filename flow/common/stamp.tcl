@@ -52,7 +52,8 @@ proc settings_names {file} {
   return $found
 }
 set own {}
-foreach file [list $project_dir/flow/common/settings.mk $::env(DESIGN_CONFIG) $::env(PLATFORM_DIR)/config.mk] {
+foreach file [list $project_dir/flow/common/settings.mk $project_dir/flow/$::env(DESIGN_NAME)/config.mk \
+                $::env(DESIGN_CONFIG) $::env(PLATFORM_DIR)/config.mk] {
   lappend own {*}[settings_names $file]
 }
 foreach name $own {

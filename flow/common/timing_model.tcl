@@ -16,9 +16,12 @@
 # Latency figures of one clock, per source and sink edge
 # Returns a dict {SOURCE_EDGE SINK_EDGE} -> {network_min network_max latency_min latency_max}
 proc model_clock_latencies {clock} {
-  set report [with_output_to_variable text {
-    report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 4
-  }]
+  sta::redirect_string_begin
+  set failed [catch {report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 4} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "timing model: report_clock_latency of clock $clock failed: $message"
+  }
   set figures {}
   set edges ""
   set network {}
@@ -60,8 +63,11 @@ proc model_port_clock {port} {
 
 # Put the whole latencies into the clock tree paths of a written Liberty file
 # The written figure of each path must equal the network latency of the report
-# (to 0.05 ps), so that the sink is known to be the same.
+# (to 0.05 ps), so that the sink is known to be the same. The writer leaves
+# positive_unate unwritten.
 proc model_clock_tree_paths {lib_file} {
+  # Match the model's figures, which carry no OCV derate
+  unset_timing_derate
   set channel [open $lib_file]
   set lines [split [read $channel] \n]
   close $channel
@@ -80,7 +86,7 @@ proc model_clock_tree_paths {lib_file} {
     } elseif {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> table]} {
     } elseif {$type ne "" && $table ne "" && [regexp {^(\s*values\s*\(\s*")(-?[0-9.eE+-]+)("\s*\);.*)$} $line -> head value tail]} {
       set sink [expr {$table eq "cell_rise" ? "rise" : "fall"}]
-      if {$sense eq "positive_unate"} {
+      if {$sense eq "positive_unate" || $sense eq ""} {
         set source $sink
       } elseif {$sense eq "negative_unate"} {
         set source [expr {$sink eq "rise" ? "fall" : "rise"}]
@@ -98,7 +104,7 @@ proc model_clock_tree_paths {lib_file} {
         error "timing model: $lib_file pin $pin $type $source -> $sink: written $value, report's network latency $net"
       }
       incr checked
-      if {abs($lat - $value) > 0.00005} {
+      if {abs($lat - $net) > 0.0001} {
         puts "Timing model: $pin $type clock tree path $source -> $sink: $value -> $lat ps (network $net, whole latency $lat)"
         set line "$head[format %.4f $lat]$tail"
         incr changed
