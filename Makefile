@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Threads of one ORFS run, pinned so that runs repeat. The partitions run side
 # by side on 4 each, and the top runs alone on 8.
 NUM_CORES ?= 4
-cores = $(if $(filter xtc_top,$(1)),8,$(NUM_CORES))
+cores = $(if $(filter xtc_top%,$(1)),8,$(NUM_CORES))
 VARIANT ?= base
 BUILD := $(CURDIR)/build
 
@@ -28,7 +28,7 @@ ECO_LEVELS := xtc_estimator xtc_top
 # finishing stage keeps, and routes only the nets that it changes.
 CLOCK_LEVELS := xtc_top
 routed = $(if $(filter $(1),$(CLOCK_LEVELS)),clock,$(if $(filter $(1),$(ECO_LEVELS)),patch,route))
-results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
+results = $(BUILD)/$(call level_of,$(1))/results/asap7/$(call level_of,$(1))/$(call variant_of,$(1))
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets
 # DONT_USE_CELLS itself, so only the command line can add to it.
@@ -41,13 +41,20 @@ ABSTRACT_CORNERS := slow typical fast
 
 TOOLS := $(shell yosys -V) $(shell openroad -version)
 
+# The register file ECO of release 1.1 is the top's eco1 variant, named
+# xtc_top_eco1 in the rules below
+level_of = $(if $(filter xtc_top_eco1,$(1)),xtc_top,$(1))
+variant_of = $(if $(filter xtc_top_eco1,$(1)),eco1,$(VARIANT))
+config_of = $(CURDIR)/flow/$(call level_of,$(1))/$(if $(filter xtc_top_eco1,$(1)),eco1.mk,config.mk)
+
 # Each call to ORFS runs its targets in order, also under make -j
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(call cores,$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	DESIGN_CONFIG=$(call config_of,$(1)) WORK_HOME=$(BUILD)/$(call level_of,$(1)) \
+	FLOW_VARIANT=$(call variant_of,$(1)) NUM_CORES=$(call cores,$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-logs = $(BUILD)/$(1)/logs/asap7/$(1)/$(VARIANT)
-stamps = $(BUILD)/$(1)/stamps/$(VARIANT)
+logs = $(BUILD)/$(call level_of,$(1))/logs/asap7/$(call level_of,$(1))/$(call variant_of,$(1))
+stamps = $(BUILD)/$(call level_of,$(1))/stamps/$(call variant_of,$(1))
+objects = $(BUILD)/$(call level_of,$(1))/objects/asap7/$(call level_of,$(1))/$(call variant_of,$(1))
 # Scripts that the stage hooks source. The hooks themselves count as settings.
 floorplan_files = $(addprefix flow/common/,scan_swap.tcl pins.tcl macros.tcl package.tcl) $(wildcard flow/$(1)/bands.tcl)
 global_files = $(addprefix flow/common/,scan_stitch.tcl package.tcl supplies.tcl) $(wildcard flow/$(1)/bands.tcl)
@@ -59,7 +66,7 @@ all: final
 # What a build would run, stage by stage, without running it
 stages:
 	@rm -rf $(BUILD)/stages
-	@$(MAKE) --no-print-directory -j1 $(addprefix stage-final-,$(LEVELS))
+	@$(MAKE) --no-print-directory -j1 $(addprefix stage-final-,$(LEVELS) xtc_top_eco1)
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -76,10 +83,10 @@ abstract: $(addprefix abstract-,$(PARTITIONS))
 # The settings dump is locked, since two make runs may check one level at once.
 # $(1) level, $(4) ORFS stages whose settings count, $(6) further input files
 stage_hash = ( flock 9; \
-	    rm -f $(BUILD)/$(1)/objects/asap7/$(1)/$(VARIANT)/vars.*; \
+	    rm -f $(call objects,$(1))/vars.*; \
 	    $(call orfs,$(1)) vars >/dev/null && \
-	    tclsh flow/common/stamp.tcl $(BUILD)/$(1)/objects/asap7/$(1)/$(VARIANT)/vars.tcl "$(4)" \
-	      $(CURDIR) $(BUILD)/$(1) NUM_CORES=$(call cores,$(1)) "TOOLS=$(TOOLS)" $(6) \
+	    tclsh flow/common/stamp.tcl $(call objects,$(1))/vars.tcl "$(4)" \
+	      $(CURDIR) $(BUILD)/$(call level_of,$(1)) NUM_CORES=$(call cores,$(1)) "TOOLS=$(TOOLS)" $(6) \
 	  ) 9>$(call stamps,$(1))/.lock
 
 # Run one stage when the hash of its inputs differs from the last good run
@@ -144,6 +151,31 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),)))
 $(eval $(call level_rules,xtc_top,$(addprefix abstract-,$(PARTITIONS))))
+
+# Stages of the register file ECO
+# The ECO starts from a copy of release 1.0's routed top as the clock stage
+# left it, kept with its checksum, and never writes into the base variant.
+# Its sessions are described in flow/xtc_top/eco1.tcl.
+eco1_start = $(call results,xtc_top_eco1)/5_0_start.odb
+eco1_step = $(call orfs,xtc_top_eco1) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco1.tcl RUN_LOG_NAME_STEM=eco1_$(1) ECO1_STEP=$(1)
+eco1_files = flow/xtc_top/eco1.tcl flow/xtc_top/eco1_procs.tcl flow/common/eco_procs.tcl
+$(eval $(call stage_rule,xtc_top_eco1,synth,eco-sources,synth,\
+	$(call orfs,xtc_top_eco1) clean_synth do-yosys-canonicalize do-yosys,eco/rtl.patch $(wildcard rtl/*.sv)))
+$(eval $(call stage_rule,xtc_top_eco1,eco,synth-xtc_top_eco1 clock-xtc_top,grt route,\
+	mkdir -p $(call results,xtc_top_eco1) \
+	  && cp $(call results,xtc_top)/5_route.odb $(eco1_start) \
+	  && cp $(call results,xtc_top)/5_route.sdc $(call results,xtc_top_eco1)/5_route.sdc \
+	  && sha256sum $(eco1_start) | sed 's| .*/| |' >$(eco1_start).sha256 \
+	  && echo "xtc_top_eco1 eco: start $$$$(cat $(eco1_start).sha256)" \
+	  && $(call eco1_step,cones) && $(call eco1_step,start) && $(call eco1_step,edit) \
+	  && $(call eco1_step,extract) && $(call eco1_step,repair),\
+	$(call stamps,xtc_top_eco1)/synth $(call stamps,xtc_top)/clock $(eco1_files)))
+$(eval $(call stage_rule,xtc_top_eco1,final,eco-xtc_top_eco1,final,\
+	$(call orfs,xtc_top_eco1) do-finish do-gds,$(call stamps,xtc_top_eco1)/eco))
+.PHONY: eco1 stage-eco-sources
+eco1: final-xtc_top_eco1
+stage-eco-sources:
+	@mkdir -p $(BUILD)/stages && echo "up to date" >$(BUILD)/stages/eco-sources
 
 # Abstracts of a partition, one openroad session a corner
 abstract_stage = $(if $(filter 6_final,$(call abstract_from,$(1))),final,$(if $(filter 4_cts,$(call abstract_from,$(1))),cts,place))

@@ -34,6 +34,7 @@ def module_names(path):
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output of xtc_top is unknown after reset.")
     parser.add_argument("--out", required=True, help="build folder of this run")
+    parser.add_argument("--design", default="designs/xtc_top.json", help="design file whose RTL is simulated")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="a source that stands in for the RTL file of the same module")
     args = parser.parse_args()
@@ -46,7 +47,7 @@ def main():
                 raise CheckError(f"{tool} is not installed")
 
         # Take the RTL from the design's own file list
-        with open(os.path.join(ROOT, "designs/xtc_top.json")) as handle:
+        with open(os.path.join(ROOT, args.design)) as handle:
             design = json.load(handle)
         sources = [os.path.join(ROOT, path) for path in design["files"]]
         for replacement in args.replace:
