@@ -248,10 +248,17 @@ picture: final-xtc_top
 	  openroad -exit -no_init -no_splash -threads 1 flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/picture/top_boxes.txt runs/layout_top.png
 
+# Release that the project's scripts and the views read: 1.0, or 1.1 with the
+# register file ECO's top. The partitions are release 1.0's in both.
+RELEASE ?= 1.0
+release_top = $(if $(filter 1.1,$(RELEASE)),xtc_top_eco1,xtc_top)
+release_levels = $(PARTITIONS) $(release_top)
+release_design = designs/$(release_top).json
+
 # Scan shift through every chain of each level's routed netlist
 SCAN_FROM ?= 6_final
-scan_db = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)/$(SCAN_FROM).odb
-SIM := $(BUILD)/sim
+scan_db = $(call results,$(1))/$(SCAN_FROM).odb
+SIM := $(BUILD)/sim/$(RELEASE)
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails $(addprefix scan-shift-,$(LEVELS))
 scan-shift:
@@ -259,14 +266,15 @@ scan-shift:
 $(addprefix scan-shift-,$(PARTITIONS)): scan-shift-%:
 	$(PYTHON_EXE) scripts/scan_shift.py $* $(call scan_db,$*) --out $(SIM)/scan/$*
 scan-shift-xtc_top:
-	$(PYTHON_EXE) scripts/scan_shift.py xtc_top $(call scan_db,xtc_top) \
+	$(PYTHON_EXE) scripts/scan_shift.py xtc_top $(call scan_db,$(release_top)) \
 	  $(foreach p,$(PARTITIONS),--partition $(p)=$(call scan_db,$(p))) --out $(SIM)/scan/xtc_top
 scan-shift-fails:
 	PYTHON_EXE=$(PYTHON_EXE) scripts/scan_shift_fails.sh xtc_slice $(call scan_db,xtc_slice) $(SIM)/scan_fails
 
 # Four-state reset simulation of the RTL
 four-state:
-	$(PYTHON_EXE) scripts/four_state.py --out $(SIM)/four_state
+	$(if $(filter 1.1,$(RELEASE)),@$(MAKE) --no-print-directory eco-sources)
+	$(PYTHON_EXE) scripts/four_state.py --design $(release_design) --out $(SIM)/four_state
 four-state-fails:
 	PYTHON_EXE=$(PYTHON_EXE) scripts/four_state_fails.sh $(SIM)/four_state_fails
 
@@ -274,15 +282,15 @@ four-state-fails:
 # sign-off command does not measure
 FLAT_FROM ?= 6_final
 FLAT_VIEWS ?= final
-STA := $(BUILD)/sta
-flat_view = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)/$(FLAT_FROM).$(2)
+STA := $(BUILD)/sta/$(RELEASE)
+flat_view = $(call results,$(1))/$(FLAT_FROM).$(2)
 flat_final = FLAT_PARASITICS=extracted FLAT_CLOCKS=propagated \
-	$(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(call flat_view,$(level),v) \
-	  FLAT_SPEF_$(level)=$(call flat_view,$(level),spef))
+	$(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(call flat_view,$(if $(filter xtc_top,$(level)),$(release_top),$(level)),v) \
+	  FLAT_SPEF_$(level)=$(call flat_view,$(if $(filter xtc_top,$(level)),$(release_top),$(level)),spef))
 flat_placed = FLAT_PARASITICS=estimated FLAT_CLOCKS=ideal \
 	$(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(STA)/placed/$(level).v \
 	  FLAT_SPEF_$(level)=$(STA)/placed/$(level).spef)
-target_dbs = $(foreach level,$(LEVELS),TARGETS_FINAL_$(level)=$(BUILD)/$(level)/results/asap7/$(level)/$(VARIANT)/6_final.odb) \
+target_dbs = $(foreach level,$(LEVELS),TARGETS_FINAL_$(level)=$(call results,$(if $(filter xtc_top,$(level)),$(release_top),$(level)))/6_final.odb) \
 	$(foreach level,$(LEVELS),TARGETS_PLACED_$(level)=$(BUILD)/$(level)/results/asap7/$(level)/$(VARIANT)/3_place.odb)
 
 .PHONY: flat-timing placed-views targets flat-timing-fails targets-fails
@@ -318,42 +326,54 @@ targets-fails:
 # its own, because with several corners loaded every model gets the slow
 # clock-to-output. The sessions log to the views folder, so that the levels'
 # own folders stay as the stages left them.
-VIEWS := $(BUILD)/views
+VIEWS := $(BUILD)/views/$(RELEASE)
 VIEW_CORNERS := slow typical fast
 VIEW_THREADS := 4
 views_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) \
-	NUM_CORES=$(VIEW_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' LOG_DIR=$(VIEWS)/logs/$(1)
-view_inputs = $(foreach level,$(LEVELS),$(addprefix $(call results,$(level))/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds)) \
+	DESIGN_CONFIG=$(call config_of,$(1)) WORK_HOME=$(BUILD)/$(call level_of,$(1)) FLOW_VARIANT=$(call variant_of,$(1)) \
+	NUM_CORES=$(VIEW_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' LOG_DIR=$(VIEWS)/logs/$(call level_of,$(1))
+view_inputs = $(foreach level,$(release_levels),$(addprefix $(call results,$(level))/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds)) \
 	$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(call results,$(level))/$(level)_$(corner).lib)) \
 	$(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc) \
-	runs/clock_table_slow.rst runs/clock_table_fast.rst
-check_gds_args = --top xtc_top --def $(call results,xtc_top)/6_final.def \
+	$(foreach corner,slow fast,$(STA)/flat/func-$(corner)/clock_table.rst $(STA)/flat/func-$(corner)/clock_table.csv)
+check_gds_args = --top xtc_top --def $(call results,$(release_top))/6_final.def \
 	--partition xtc_slice=4 --partition xtc_estimator=1 \
 	$(foreach level,$(PARTITIONS),--partition-def $(level)=$(call results,$(level))/6_final.def) \
 	--memory fakeregfile_128x64=12 --memory fakeram_256x64=1
+check_liberty_args = --top xtc_top $(foreach level,$(LEVELS),--level $(level)) \
+	$(foreach corner,slow fast,--table $(corner)=$(STA)/flat/func-$(corner)/clock_table.csv)
 
-.PHONY: views check-gds check-gds-fails
+# The timing models, abstract and resolved constraints of one level
+# $(1) level as the rules name it
+view_level = for corner in $(VIEW_CORNERS); do \
+	  echo "views: $(call level_of,$(1)) at the $$corner corner, log in $(VIEWS)/logs/$(call level_of,$(1))/$$corner.log"; \
+	  $(call views_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=$$corner \
+	    CORNERS=$$corner VIEWS_OUT=$(VIEWS) >/dev/null \
+	    || { tail -n 5 $(VIEWS)/logs/$(call level_of,$(1))/$$corner.log; echo "views: FAIL, $(1) at $$corner"; exit 1; }; \
+	  for mode in func shift; do \
+	    echo "views: $(call level_of,$(1)) $$mode constraints at the $$corner corner, log in $(VIEWS)/logs/$(call level_of,$(1))/$${mode}_$$corner.log"; \
+	    $(call views_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=$${mode}_$$corner \
+	      CORNERS=$$corner VIEWS_OUT=$(VIEWS) VIEWS_MODE=$$mode PROJECT_DIR=$(CURDIR) >/dev/null \
+	      || { tail -n 5 $(VIEWS)/logs/$(call level_of,$(1))/$${mode}_$$corner.log; echo "views: FAIL, $(1) $$mode at $$corner"; exit 1; }; \
+	  done; \
+	done
+
+.PHONY: views check-gds check-gds-fails check-liberty check-liberty-fails
 views:
 	@status=0; for file in $(view_inputs); do \
 	  [ -s $$file ] || { echo "views: FAIL, $$file is missing"; status=1; }; \
 	done; exit $$status
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
-	@for level in $(LEVELS); do for corner in $(VIEW_CORNERS); do \
-	  echo "views: $$level at the $$corner corner, log in $(VIEWS)/logs/$$level/$$corner.log"; \
-	  $(call views_orfs,$$level) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=$$corner \
-	    CORNERS=$$corner VIEWS_OUT=$(VIEWS) >/dev/null \
-	    || { tail -n 5 $(VIEWS)/logs/$$level/$$corner.log; echo "views: FAIL, $$level at $$corner"; exit 1; }; \
-	  for mode in func shift; do \
-	    echo "views: $$level $$mode constraints at the $$corner corner, log in $(VIEWS)/logs/$$level/$${mode}_$$corner.log"; \
-	    $(call views_orfs,$$level) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=$${mode}_$$corner \
-	      CORNERS=$$corner VIEWS_OUT=$(VIEWS) VIEWS_MODE=$$mode PROJECT_DIR=$(CURDIR) >/dev/null \
-	      || { tail -n 5 $(VIEWS)/logs/$$level/$${mode}_$$corner.log; echo "views: FAIL, $$level $$mode at $$corner"; exit 1; }; \
-	  done; \
-	done; done
-	@PYTHON_EXE=$(PYTHON_EXE) scripts/views.sh $(VIEWS) xtc_top=$(call results,xtc_top) \
-	  $(foreach level,$(PARTITIONS),$(level)=$(call results,$(level)))
+	@echo "views: release $(RELEASE) in $(VIEWS)"
+	@$(foreach level,$(release_levels),$(call view_level,$(level));) true
+	@PYTHON_EXE=$(PYTHON_EXE) VIEWS_STA=$(STA) VIEWS_RELEASE=$(RELEASE) scripts/views.sh $(VIEWS) \
+	  xtc_top=$(call results,$(release_top)) $(foreach level,$(PARTITIONS),$(level)=$(call results,$(level)))
 	@$(MAKE) --no-print-directory check-gds
+	@$(MAKE) --no-print-directory check-liberty
+check-liberty:
+	$(PYTHON_EXE) scripts/check_liberty.py $(VIEWS) $(check_liberty_args)
+check-liberty-fails:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/check_liberty_fails.sh $(VIEWS) $(BUILD)/check_liberty_fails/$(RELEASE) $(check_liberty_args)
 check-gds:
 	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS)/xtc_top.gds $(check_gds_args)
 check-gds-fails:
@@ -365,36 +385,42 @@ check-gds-fails:
 # verdict is kept in build/signoff/NAME.status, so that the top still runs
 # when a partition fails. Every step runs, and the target fails if any of
 # them failed.
+# The register file ECO's top signs off as a level of its own, and the scripts
+# run once for each release.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SCRIPTS := scan-shift four-state flat-timing targets
-.PHONY: signoff-levels $(addprefix signoff-,$(LEVELS))
-$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+SIGNOFF_LEVELS := $(LEVELS) xtc_top_eco1
+RELEASES := 1.0 1.1
+.PHONY: signoff-levels $(addprefix signoff-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: final-%
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/$*.status
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record >$(BUILD)/signoff/$*.log 2>&1; \
 	  echo $$? >$(BUILD)/signoff/$*.status; tail -n 1 $(BUILD)/signoff/$*.log
 signoff-xtc_top: $(addprefix signoff-,$(PARTITIONS))
-signoff-levels: $(addprefix signoff-,$(LEVELS))
+signoff-xtc_top_eco1: $(addprefix signoff-,$(PARTITIONS)) eco-sources
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 4 signoff-levels || status=1; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff: $$level failed"; status=1; }; \
 	done; \
-	for step in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
-	done; exit $$status
+	for release in $(RELEASES); do for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: release $$release, $$step"; \
+	  $(MAKE) --no-print-directory RELEASE=$$release $$step || { echo "signoff: release $$release $$step failed"; status=1; }; \
+	done; done; exit $$status
 
 # The release bars of every level, and two more DRC draws of each, each run in
 # a folder of its own so that the sign-off runs above stay
-.PHONY: release drc-draws $(addprefix release-,$(LEVELS)) $(addprefix drc-draws-,$(LEVELS))
-release: $(addprefix release-,$(LEVELS))
-$(addprefix release-,$(LEVELS)): release-%:
+.PHONY: release drc-draws $(addprefix release-,$(SIGNOFF_LEVELS)) $(addprefix drc-draws-,$(SIGNOFF_LEVELS))
+release: $(addprefix release-,$(SIGNOFF_LEVELS))
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$*_release
 DRC_SEEDS := 2 3
-drc-draws: $(addprefix drc-draws-,$(LEVELS))
-$(addprefix drc-draws-,$(LEVELS)): drc-draws-%:
+drc-draws: $(addprefix drc-draws-,$(SIGNOFF_LEVELS))
+$(addprefix drc-draws-,$(SIGNOFF_LEVELS)): drc-draws-%:
 	@status=0; for seed in $(DRC_SEEDS); do \
 	  signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(BUILD)/signoff/$*_drc$$seed || status=1; \
 	done; exit $$status
@@ -410,13 +436,14 @@ ECO_SRC := $(BUILD)/eco1
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 .PHONY: eco-sources
 eco-sources:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb model $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
+	@mkdir -p $(BUILD) && exec 9>$(BUILD)/.eco-sources.lock && flock 9; \
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb model $(ECO_SRC).new/ && \
+	for patch in $(ECO_PATCHES); do \
 	  [ -s $$patch ] || { echo "eco-sources: FAIL, $$patch is missing"; exit 1; }; \
 	  patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -F0 <$$patch \
 	    || { echo "eco-sources: FAIL, $$patch does not apply"; exit 1; }; \
-	done
-	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new >/dev/null; then \
+	done; \
+	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new >/dev/null; then \
 	  rm -rf $(ECO_SRC).new; echo "eco-sources: up to date in $(ECO_SRC)"; \
 	else \
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && echo "eco-sources: $(ECO_PATCHES) applied in $(ECO_SRC)"; \

@@ -16,36 +16,62 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 24 16 24
+   :widths: 16 16 22 14 12 20
 
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Placed cells
+     - First plan
      - Memories
    * - Top
      - ``xtc_top``
      - 1
-     - 10,000 of its own
+     - 16,412 of its own
+     - 10,000
      - none
    * - Canceller slice
      - ``xtc_slice``
      - ``u_slice0`` to ``u_slice3``
+     - 22,041
      - 20,000
      - 2 x ``fakeregfile_128x64``
    * - Estimator
      - ``xtc_estimator``
      - ``u_estimator``
+     - 31,617
      - 19,000
      - 4 x ``fakeregfile_128x64``, 1 x ``fakeram_256x64``
+   * - Design
+     -
+     -
+     - 136,193
+     - about 109,000
+     - 13
 
-The design was planned at about 109,000 placed cells and holds 13 memories. The
-level names are also the names of the sign-off configurations. The partitions
-are instantiated without parameter overrides. The number of Volterra kernels per
-sample (``KERNELS`` in the design package ``xtc_pkg``) is 1. It was planned at 2
-and was set to 1 from the first synthesis, because the slice came out at 38,383
-cells with 2 kernels and at 21,497 with 1 (planned 20,000). The throughput does
-not depend on it. The first synthesis is recorded under the runs.
+The placed cells are release 1.0's final databases (standard cells without
+fill and tap cells), with ``KERNELS`` = 1, the bottom of its range. A
+derivative should start from them rather than from the first plan. The
+differences have these causes:
+
+* The estimator's datapath (the eight-sample LMS walk, the gradient and the
+  regressor products) synthesized to about 27,000 cells, against 19,000
+  planned. Its clock tree, hold buffers for the memory inputs (7.13% of its
+  cell area) and repair bring it to 31,617.
+* The slice synthesized to 20,436 cells. Scan, the clock tree and hold and
+  repair buffers (3.95% of its area in hold buffers) add about 1,600.
+* The top's own logic is close to the plan, but its input-port registers take
+  data with a minimum input delay of 0 ps at their mean clock arrival, so it
+  carries 3,285 hold buffers (14.24% of its cell area). The delay chains that
+  balance its clock leaves to the partitions' flops and the port buffers make
+  up most of the rest.
+
+The partitions are instantiated without parameter overrides. The number of
+Volterra kernels per sample (``KERNELS`` in the design package ``xtc_pkg``) is
+1. It was planned at 2 and was set to 1 from the first synthesis, because the
+slice came out at 38,383 cells with 2 kernels and at 21,497 with 1. The
+throughput does not depend on it. The first synthesis is recorded under the
+runs. The level names are also the names of the sign-off configurations.
 
 The top contains these units.
 

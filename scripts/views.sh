@@ -127,30 +127,26 @@ for level in "${levels[@]}"; do
 done
 echo "views: constraints of every level in func and shift mode, as sources and resolved at each corner"
 
-# Copy the clock tables
+# Copy the clock tables of this release's flat timing
+sta=${VIEWS_STA:-}
+[ -n "$sta" ] || fail "VIEWS_STA names no flat timing folder"
 for corner in slow fast; do
-  cp "runs/clock_table_$corner.rst" "$out/clock_table_$corner.rst" || fail "runs/clock_table_$corner.rst could not be copied"
-  add "clock_table_$corner.rst" "scripts/clock_table.tcl, recorded in runs/" "runs/clock_table_$corner.rst"
-done
-for corner in slow fast; do
-  csv=$(dirname "$out")/sta/flat/func-$corner/clock_table.csv
-  if [ ! -s "$csv" ]; then
-    echo "views: note, $(local_path "$csv") is missing, so only the recorded clock tables are handed over"
-    continue
-  fi
-  note=""
-  if [ "$csv" -ot "${results[$top]}/6_final.odb" ]; then
-    note=", older than the top's final database"
-  fi
-  cp "$csv" "$out/clock_table_func_$corner.csv" || fail "$csv could not be copied"
-  add "clock_table_func_$corner.csv" "scripts/flat_timing.tcl (make flat-timing)$note" "$(local_path "$csv")"
+  for kind in rst csv; do
+    table=$sta/flat/func-$corner/clock_table.$kind
+    [ -s "$table" ] || fail "$(local_path "$table") is missing"
+    if [ "$table" -ot "${results[$top]}/6_final.odb" ]; then
+      fail "$(local_path "$table") is older than the top's final database"
+    fi
+    cp "$table" "$out/clock_table_$corner.$kind" || fail "$table could not be copied"
+    add "clock_table_$corner.$kind" "scripts/flat_timing.tcl (make flat-timing)" "$(local_path "$table")"
+  done
 done
 echo "views: clock tables"
 
 # Write the manifest
 manifest=$out/MANIFEST.txt
 {
-  echo "# Pescara-XTC hand-off views"
+  echo "# Pescara-XTC hand-off views, release ${VIEWS_RELEASE:-unnamed}"
   echo "# Source: $stamp"
   if [ -n "$changes" ]; then
     echo "# Uncommitted changes when the views were written:"
