@@ -334,7 +334,7 @@ check-gds-fails:
 # when a partition fails. Every step runs, and the target fails if any of
 # them failed.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_SCRIPTS := scan-shift four-state flat-timing targets
+SIGNOFF_SCRIPTS := scan-shift four-state flat-timing targets eco-model eco-probe
 .PHONY: signoff-levels $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	@mkdir -p $(BUILD)/signoff
@@ -389,3 +389,12 @@ eco-sources:
 	else \
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && echo "eco-sources: $(ECO_PATCHES) applied in $(ECO_SRC)"; \
 	fi
+
+# The patched model's self-checks and vectors, and the pass_done run with the
+# register file probe that the sign-off bench leaves out
+.PHONY: eco-model eco-probe
+eco-model: eco-sources
+	$(PYTHON_EXE) $(ECO_SRC)/model/selftest.py
+	PYTHON_EXE=$(PYTHON_EXE) scripts/eco_cases.sh $(ECO_SRC)/model
+eco-probe: eco-sources
+	PYTHON_EXE=$(PYTHON_EXE) scripts/pass_done_probe.sh $(ECO_SRC) $(SIM)/pass_done_probe
