@@ -389,6 +389,7 @@ check-gds-fails:
 # run once for each release.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SCRIPTS := scan-shift four-state flat-timing targets
+ECO_SCRIPTS := eco-model eco-probe
 SIGNOFF_LEVELS := $(LEVELS) xtc_top_eco1
 RELEASES := 1.0 1.1
 .PHONY: signoff-levels $(addprefix signoff-,$(SIGNOFF_LEVELS))
@@ -410,7 +411,11 @@ signoff:
 	for release in $(RELEASES); do for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: release $$release, $$step"; \
 	  $(MAKE) --no-print-directory RELEASE=$$release $$step || { echo "signoff: release $$release $$step failed"; status=1; }; \
-	done; done; exit $$status
+	done; done; \
+	for step in $(ECO_SCRIPTS); do \
+	  echo "signoff: release 1.1, $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; exit $$status
 
 # The release bars of every level, and two more DRC draws of each, each run in
 # a folder of its own so that the sign-off runs above stay
@@ -448,3 +453,12 @@ eco-sources:
 	else \
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && echo "eco-sources: $(ECO_PATCHES) applied in $(ECO_SRC)"; \
 	fi
+
+# The patched model's self-checks and vectors, and the pass_done run with the
+# register file probe that the sign-off bench leaves out
+.PHONY: eco-model eco-probe
+eco-model: eco-sources
+	$(PYTHON_EXE) $(ECO_SRC)/model/selftest.py
+	PYTHON_EXE=$(PYTHON_EXE) scripts/eco_cases.sh $(ECO_SRC)/model
+eco-probe: eco-sources
+	PYTHON_EXE=$(PYTHON_EXE) scripts/pass_done_probe.sh $(ECO_SRC) $(BUILD)/sim/1.1/pass_done_probe
