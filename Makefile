@@ -201,21 +201,23 @@ synth_netlist = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)/1_2_yosys.v
 
 .PHONY: ci ci-flow ci-sources ci-early check-floorplan-fails
 ci:
-	$(MAKE) --no-print-directory -j 6 ci-sources ci-flow synth-xtc_estimator synth-xtc_top
+	$(MAKE) --no-print-directory -j 6 ci-sources ci-flow synth-xtc_estimator synth-xtc_top eco-model
 	$(MAKE) --no-print-directory -j 5 ci-early check-floorplan-xtc_slice check-floorplan-fails
 	@echo "ci: pass"
 
 # Lock, design and bench of every level, with mutants and coverage on the top and
 # on the slice, which has a bench of its own (the estimator is tested where it
-# stands, in the top's bench)
-.PHONY: $(addprefix ci-sources-,$(LEVELS))
-ci-sources: $(addprefix ci-sources-,$(LEVELS))
+# stands, in the top's bench), and release 1.1's bench on the patched RTL
+.PHONY: $(addprefix ci-sources-,$(LEVELS) xtc_top_eco1)
+ci-sources: $(addprefix ci-sources-,$(LEVELS) xtc_top_eco1)
 ci-sources-xtc_top:
 	signoff run signoff/xtc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI)/xtc_top
 ci-sources-xtc_slice:
 	signoff run signoff/xtc_slice.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI)/xtc_slice
 ci-sources-xtc_estimator:
 	signoff run signoff/xtc_estimator.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI)/xtc_estimator
+ci-sources-xtc_top_eco1: eco-sources
+	signoff run signoff/xtc_top_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI)/xtc_top_eco1
 
 # The slice through global placement, with its constraint, macro and supply checks
 ci-flow: global-xtc_slice
