@@ -197,3 +197,69 @@ first placement's run record.
        accepted cycles are counted in each sweep, and a short sweep ends the
        pass with ``SWEEP_ERROR`` and no update.
      - ``sweep_error``
+
+Release 1.1
+-----------
+
+The plan of the late change for release 1.1 was reviewed in the same way, by a
+reviewer who had the requirements, the released project and the plan. The first
+version refused ``PERIOD`` writes during a pass. Rows E1 to E5 come from that
+review, and the change became the ``PASS_DONE`` flag and the new ID release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Refusing ``PERIOD`` during a pass broke the released test in which ``P``
+       falls mid-pass, and left ``PAT_RANGE_DROP`` and the drop on a change of
+       ``P`` unreachable from the ports while the specification still
+       describes them.
+     - high
+     - The change adds function instead (``STATUS[20]`` ``PASS_DONE`` and
+       ``ID[15:8]`` = 0x02), and every release 1.0 behaviour stays.
+     - The release 1.1 bench, with every release 1.0 test kept but the ID value
+   * - E2
+     - ``[frozen]`` placement fails when hold repair resizes a start cell,
+       since the legalizer moves resized cells. Goals set from the synthesized
+       patch alone are exceeded by repair buffers and by nets that the router
+       moves, and an ``except`` entry that matches nothing fails too.
+     - high
+     - No start cell is resized or moved, repair adds buffers only, each
+       ``except`` entry names what changed, and the goals come from a trial ECO
+       in a scratch copy, with its allowance, fixed before the recorded run.
+     - ``frozen`` and ``goals`` of ``signoff/xtc_top_eco1.toml``
+   * - E3
+     - A correction that changes an input of a release 1.0 stage (the stage
+       hash, a shared ECO procedure, the abstract stage) rebuilds 1.0 in place,
+       so the ECO's start would no longer be the layout that integration holds.
+     - high
+     - The flow corrections land first, release 1.0 is rebuilt once from an
+       empty folder and compared with its clean run level by level, the ECO's
+       procedures sit in a file of their own, and the start database's
+       checksum is recorded.
+     - The run record of the rebuild
+   * - E4
+     - A full rebuild, the ECO, its sign-off, ``--release`` and the DRC draws in
+       series take longer than the time a release run can be given, and a
+       ``make signoff`` without the ECO never signs off release 1.1.
+     - medium
+     - ``make signoff`` builds and signs off the ECO, the release commit
+       changes no release 1.0 stage input, and ``--release`` and the DRC draws
+       run side by side after a written time budget.
+     - The release's ``make signoff`` record
+   * - E5
+     - A write in the first cycle after ``PASS_BUSY`` clears cannot be placed
+       from the ports, because the AXI response latency is not fixed.
+     - medium
+     - The port tests read ``STATUS`` back to back across pass ends at twelve
+       offsets. The exact cycle (set wins over a clear) is held by a check on
+       the register file in a build of the bench of its own, since the sign-off
+       bench may not reach inside the design.
+     - ``pass_done``, and ``make eco-probe`` (63 pass ends, 4 with a clear in
+       the same cycle)
