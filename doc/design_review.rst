@@ -205,6 +205,9 @@ The plan of the late change for release 1.1 was reviewed in the same way, by a
 reviewer who had the requirements, the released project and the plan. The first
 version refused ``PERIOD`` writes during a pass. Rows E1 to E5 come from that
 review, and the change became the ``PASS_DONE`` flag and the new ID release.
+The bench runs and ``make eco-probe`` in the last column pass on the patched
+RTL. The ECO's sign-off checks and the release record named there have not run
+yet, so rows E2 to E4 are fixed in the plan and still to be shown.
 
 .. list-table::
    :header-rows: 1
