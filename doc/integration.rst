@@ -13,10 +13,14 @@ registers do is specified in the xtc_top interface specification.
 Hand-off views
 ==============
 
-``make views`` builds the views from the final databases of all levels and
-writes them to ``build/views/``. It runs no flow stage, so a missing database
-fails it. In the file names ``LEVEL`` stands for ``xtc_top``, ``xtc_slice`` or
-``xtc_estimator``.
+``make views`` builds the views of one release from the final databases of all
+levels and writes them to ``build/views/RELEASE/``: ``make views`` (or
+``RELEASE=1.0``) for release 1.0, and ``make views RELEASE=1.1`` for release
+1.1, whose top is the register file ECO on release 1.0's layout and whose
+partitions are release 1.0's. It runs no flow stage, so a missing database
+fails it. Each release's folder has the clock tables of that release's flat
+timing (``make flat-timing RELEASE=...``). In the file names ``LEVEL`` stands
+for ``xtc_top``, ``xtc_slice`` or ``xtc_estimator``.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +56,7 @@ fails it. In the file names ``LEVEL`` stands for ``xtc_top``, ``xtc_slice`` or
        reads both of its files.
    * - Clock table
      - ``clock_table_slow.rst``, ``clock_table_fast.rst``,
-       ``clock_table_func_slow.csv``, ``clock_table_func_fast.csv``
+       ``clock_table_slow.csv``, ``clock_table_fast.csv``
      - Insertion at each partition clock port and each memory clock pin, and
        the arrival spread across all flops, from flat extracted timing
    * - Manifest
@@ -69,6 +73,19 @@ the layout through the sign-off command's SDC library (``/opt/signoff/sdc.tcl``)
 so use the resolved files, which name the register whose clock pin sits at that
 mean arrival and need nothing else. The memory views of the kit have a single
 corner, so any figure that depends on memory timing or power is an estimate.
+
+Each clock pin of a timing model carries a minimum and a maximum clock tree
+path: the earliest and the latest arrival, from the pin, at any register or
+memory clock pin of the level, without OCV derate. At the top they include
+the delay inside the partitions. The clock table gives the same arrivals with
+the 5% late derate, from flat timing of all levels together. ``make
+check-liberty``, which ``make views`` runs, fails a model whose minimum lies
+above its maximum at any corner, or whose SS or FF figures stray more than
+10 ps from the clock table (derate taken out). For a partition the table's
+figures are counted from the arrival at each instance's clock pin. The 10 ps
+allow for the slew at the partition clock pins, which a partition's model is
+written without. ``make check-liberty-fails`` swaps the two figures of the top's SS
+model in a copy and shows that the check fails.
 
 ``make check-gds``, which ``make views`` runs last, reads the assembled GDS back
 and checks its top cell, the four slices and the estimator with their layout,

@@ -11,3 +11,10 @@ patience = 3
 synth = "build/xtc_top/results/asap7/xtc_top/eco1/1_2_yosys.v"
 odb = "build/xtc_top/results/asap7/xtc_top/eco1/6_final.odb"
 gds = "build/xtc_top/results/asap7/xtc_top/eco1/6_final.gds"
+
+# What the ECO keeps of release 1.0's routed top, the clock stage's database
+# that the ECO starts from (its copy, with its checksum beside it)
+[frozen]
+start = "build/xtc_top/results/asap7/xtc_top/eco1/5_0_start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V7", "V8", "M9"]
