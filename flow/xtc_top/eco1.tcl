@@ -59,15 +59,10 @@ if {$step eq "edit"} {
 
   # Time the start on its extraction
   eco_constraints $start_spef
-  eco_misses ECO1 start
-  report_checks -path_delay max -scenes slow -digits 1 -through [get_pins u_register_file/*] -format end
-  foreach register $::env(ECO1_REGISTERS) {
-    set flop [eco1_find_register $register]
-    if {$flop ne "NULL"} {
-      report_checks -path_delay max -scenes slow -digits 1 -to [get_pins [$flop getName]/D]
-      report_checks -path_delay min -scenes fast -digits 1 -to [get_pins [$flop getName]/D]
-    }
-  }
+  set channel [open $::env(OBJECTS_DIR)/eco1_start_misses.txt w]
+  puts $channel [eco_misses ECO1 start]
+  close $channel
+  eco1_report start
 
   # Open the global routes for changes
   source $::env(FASTROUTE_TCL)
@@ -147,19 +142,31 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 eco_constraints $edit_spef
 set misses [eco_misses ECO1 edit]
+set channel [open $::env(OBJECTS_DIR)/eco1_start_misses.txt]
+set start_misses [string trim [read $channel]]
+close $channel
+puts "ECO1 edit: $misses misses against $start_misses at the start"
 report_check_types -max_slew -max_capacitance -violators -digits 1
-report_checks -path_delay max -scenes slow -digits 1 -through [get_pins u_register_file/*]
-report_checks -path_delay min -scenes fast -digits 1 -through [get_pins u_register_file/*]
+eco1_report edit
 
-# Repair with new buffers only
-# Every cell of the start is dont_touch, so the repairs neither resize nor
-# remove one, and the legalizer moves only the buffers.
-if {$misses} {
+# Repair what the change broke, with new buffers only
+# Every cell and net of the start is dont_touch, but for the nets of the new
+# cells, so the repairs neither resize nor remove a start cell, the legalizer
+# moves only new cells, and no miss that the start already had is touched.
+if {$misses > $start_misses} {
   set new_cells {}
   foreach inst [$block getInsts] {
     if {[string match *eco1_* [$inst getName]] || [string match *pass_done_flag* [$inst getName]]} {
       lappend new_cells $inst
     }
+  }
+  set_dont_touch [get_cells -hierarchical *]
+  set_dont_touch [get_nets -hierarchical *]
+  foreach name [eco_cell_nets $new_cells] {
+    unset_dont_touch [get_nets [eco1_pattern $name]]
+  }
+  foreach inst $new_cells {
+    unset_dont_touch [get_cells [eco1_pattern [$inst getName]]]
   }
   set fill_removed [eco1_remove_fill [eco1_centroid $new_cells] $::env(ECO1_FILL_WINDOW)]
   puts "ECO1 repair: [llength $fill_removed] fill cells removed beside the new cells"
@@ -167,7 +174,6 @@ if {$misses} {
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   global_route -start_incremental
   set before [eco_lock_cells]
-  set_dont_touch [get_cells -hierarchical *]
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -212,6 +218,8 @@ set final_spef $::env(OBJECTS_DIR)/eco1_final.spef
 eco_extract $final_spef
 eco_read_spef $final_spef
 eco_misses ECO1 after
-report_checks -path_delay max -scenes slow -digits 1 -through [get_pins u_register_file/*]
-report_checks -path_delay min -scenes fast -digits 1 -through [get_pins u_register_file/*]
+report_check_types -max_slew -max_capacitance -violators -digits 1
+eco1_report after
+report_checks -path_delay max -scenes slow -digits 1
+report_checks -path_delay min -scenes fast -digits 1
 puts "ECO1 repair done in [expr {[clock seconds] - $start_time}] s"

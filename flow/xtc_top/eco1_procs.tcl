@@ -8,6 +8,16 @@ proc eco1_register_name {name} {
   return $name
 }
 
+# Pattern that finds a database name in the timer
+# Names of bus bits below the top keep their escaped brackets in the database,
+# and the top's own bus nets have bare ones.
+proc eco1_pattern {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Flop of the loaded block with a register's name
 proc eco1_find_register {register} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -405,4 +415,28 @@ proc eco1_stitch {flop} {
   puts [format "ECO1 scan: %s clocked by %s and stitched after %s (%.2f um away), before %s/SI" [$flop getName] \
     [$clock_net getName] [$best getName] [ord::dbu_to_microns $best_distance] [[$successor getInst] getName]]
   return [list [$clock_net getName] [$enable_net getName] [$chain_net getName] [$output_net getName]]
+}
+
+# Worst paths into and out of the ECO's registers
+# Prints one line a register and check, then the worst path of each check.
+proc eco1_report {label} {
+  foreach register $::env(ECO1_REGISTERS) {
+    set flop [eco1_find_register $register]
+    if {$flop eq "NULL"} {
+      puts "ECO1 $label: $register is not in the database"
+      continue
+    }
+    foreach {side corner} {max slow min fast} {
+      foreach {direction pin} {-to D -from CLK} {
+        set ends [sta::find_timing_paths -path_delay $side -scenes $corner $direction [get_pins [$flop getName]/$pin] \
+          -group_path_count 1]
+        if {[llength $ends]} {
+          puts [format "ECO1 %s: %s %s %s %s slack %.1f ps" $label $register $side $corner \
+            [string trimleft $direction -] [expr {[[lindex $ends 0] slack] * 1e12}]]
+        }
+      }
+    }
+    report_checks -path_delay max -scenes slow -digits 1 -to [get_pins [$flop getName]/D]
+    report_checks -path_delay min -scenes fast -digits 1 -to [get_pins [$flop getName]/D]
+  }
 }
