@@ -73,17 +73,56 @@ The RTL is frozen at commit 1bf78f5.
 - The estimator's ECO route came out different from the sixth pass's from an
   identical routed database and identical repairs (setup +36.4 ps against
   +43.4 ps). The cause was not found.
-- Every variable given to make, on its command line or in the environment,
-  enters every stage's input hash, so such a variable reruns every level.
-- The Liberty view of `xtc_top` gives its `clk` pin a minimum clock tree delay
-  above the maximum (301.8 and 220.7 ps at SS). The integration guide tells the
-  chip to time the block with propagated clocks.
+- Release 1.0's Liberty view of `xtc_top` gives its `clk` pin a minimum clock
+  tree delay above the maximum (301.8 and 220.7 ps at SS), because the model
+  writer leaves the delay inside the partitions out of the path it picks. The
+  views are now written with the whole latency (release 1.1 below), but the
+  views of a whole release have not yet been built and checked with it.
 - Two of the slice's 30 drawn mutants survive its own bench: a stuck test
   enable on a memory write gate and a stuck condition on the update register's
   reload. Each changes only an idle memory's pins, which its ports cannot
   observe.
 
-## Release
+## Release 1.1 (in progress)
+
+Release 1.1 adds `STATUS[20]` `PASS_DONE` and ID release 0x02 to the register
+file of `xtc_top`, as a functional ECO on release 1.0's routed top, and carries
+three corrections of the 1.0 hand-off. `runs/release_1_1.rst` records it.
+
+What has landed:
+
+- The change, as patches in `eco/` to release 1.0's `rtl/`, `tb/` and `model/`,
+  which `make eco-sources` applies to a copy in `build/eco1`, and the new rows
+  of the interface specification. The release 1.1 bench passes on the patched
+  RTL (11 runs, `pass_done` among them), catches 26 of 30 mutants and covers
+  98.97% of lines. `make eco-probe` holds the cycle in which a clear meets the
+  set, which the sign-off bench cannot reach.
+- The ECO stage (`make eco1`, the top's `eco1` variant): synthesis of the
+  patched RTL, then a script on a copy of release 1.0's routed top that copies
+  the changed registers' cones in, removes the dead gates, places the new
+  cells beside the register file with every other cell locked, stitches the
+  new flop into its neighbour's chain, routes the changed nets and repairs
+  with new buffers only. Its sign-off configuration
+  (`signoff/xtc_top_eco1.toml`) shares release 1.0's settings and has a
+  `[frozen]` table. `make signoff` signs it off as a level of its own and runs
+  the project's scripts for each release; `make views RELEASE=1.1` writes its
+  views to a folder of their own.
+- Each stage's hash takes only the settings that ORFS gives its stage and those
+  that the project and the platform set, so a variable such as `SIGNOFF_JOBS`
+  no longer reruns the flow (`make stages` lists what a build would run).
+- The timing models carry the whole clock tree latency, and `make
+  check-liberty` holds each view to the order of its figures and to flat
+  timing's clock table.
+- The plan's size table gives the measured cells of each level with the
+  reasons for the differences.
+
+What is open: release 1.0 is being rebuilt from an empty folder with these
+corrections (the slice has rebuilt and signed off with the clean run's figures
+exactly), and the ECO has not yet run on that rebuild. Its goals, the `except`
+entries of its `[frozen]` table, its sign-off, `--release`, the DRC draws and
+the views of release 1.1 wait for that run.
+
+## Release 1.0
 
 Release 1.0 is the design at commit 3870ddf, the commit of the clean run's
 `make signoff`. It contains the RTL, the testbenches and reference model, the
@@ -106,7 +145,7 @@ The project needs these tools on the machine, and installs nothing else:
 | Verilator 5 | the testbenches and the scan shift simulation |
 | Icarus Verilog | the four-state reset simulation |
 | Python 3 with NumPy, and KLayout's Python module (`$PYTHON_EXE`) | the reference model, the layout picture and the GDS check |
-| GNU make, Tcl | the flow |
+| GNU make, Tcl, GNU patch | the flow, and the release 1.1 sources |
 
 ## Test command
 
@@ -115,8 +154,9 @@ make ci
 ```
 
 This is what `.ci/run` calls. It runs `signoff run signoff/NAME.toml --only
-lock,design,bench` on each level, with mutants and coverage on the top and on
-the slice, the flow of `xtc_slice` through global placement with its
+lock,design,bench` on each level and on release 1.1's top, with mutants and
+coverage on the top and on the slice, release 1.1's model self-test and cases
+(`make eco-model`), the flow of `xtc_slice` through global placement with its
 constraint, macro and supply checks, `signoff run --early` on every level, and
 the floorplan and scan check of `scripts/check_floorplan.tcl` together with its
 run on a bad input.
@@ -124,22 +164,27 @@ run on a bad input.
 ## Building
 
 `build/` should be a link to a local cache folder. Each stage of the flow is
-redone when the content of its inputs changes. Give make no variables on its
-command line and set none in the environment for a build that you want to keep:
-the flow counts every variable it is given into each stage's inputs, so one
-more variable reruns every level.
+redone when the content of its inputs changes: the settings of its stage, the
+project files that they name, and the stage's scripts. A variable that no stage
+reads, on make's command line or in the environment, reruns nothing, and the
+hashes do not depend on where the checkout lies. `make stages` lists, stage by
+stage, what a build would run.
 
 | command | result |
 |---|---|
 | `make` | every level to GDS: `build/LEVEL/results/asap7/LEVEL/base/6_final.{gds,odb,v,spef,sdc}` |
-| `make signoff` | every level to GDS, `signoff run` on each (`--record`), then `make scan-shift four-state flat-timing targets`; fails if any step failed |
-| `make release` | `signoff run --release` on each level |
-| `make drc-draws` | two more DRC draws on each level (`--seed 2` and `--seed 3`) |
-| `make views` | the hand-off views in `build/views/` (see the integration guide), with `make check-gds` |
+| `make signoff` | every level and the release 1.1 ECO to GDS, `signoff run` on each (`--record`), then `make scan-shift four-state flat-timing targets` for each release and `make eco-model eco-probe`; fails if any step failed |
+| `make release` | `signoff run --release` on each level and the ECO |
+| `make drc-draws` | two more DRC draws on each level and the ECO (`--seed 2` and `--seed 3`) |
+| `make views` | the hand-off views of release 1.0 in `build/views/1.0/` (see the integration guide), with `make check-gds` and `make check-liberty`; `RELEASE=1.1` for release 1.1 |
+| `make eco1` | the release 1.1 ECO of `xtc_top` to GDS, in `build/xtc_top/results/asap7/xtc_top/eco1/` |
+| `make eco-sources` | release 1.1's RTL, bench and model: `eco/*.patch` applied to a copy in `build/eco1` |
+| `make stages` | what a build would run, stage by stage, without running it |
 | `make scan-shift` | shift simulation through every chain of each level's routed netlist |
 | `make four-state` | Icarus run of the RTL in which no control output may be unknown after reset |
 | `make flat-timing` | flat timing of all levels with extracted parasitics, slow and fast, `func` and `shift`, the clock table and the worst slack through each partition port group |
 | `make targets` | the targets that the sign-off command does not measure, and the placed cell counts |
+| `RELEASE=1.1` | makes `scan-shift`, `four-state`, `flat-timing`, `targets` and `views` read release 1.1's top |
 | `make picture` | the layout picture in `runs/` |
 
 Each of the project's scripts has a `-fails` target that runs it on bad inputs
@@ -152,7 +197,8 @@ and expects it to fail.
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `tb/` | the top-level and slice testbenches and the memory models |
 | `model/` | the reference model and the vector generator |
-| `tests/cases/` | vectors and check inputs written by the project |
+| `tests/cases/` | vectors and check inputs written by the project (`eco1/`: release 1.1's register case) |
+| `eco/` | release 1.1's changes to `rtl/`, `tb/` and `model/`, as patches |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `flow/` | the flow's Tcl library and settings per level |
