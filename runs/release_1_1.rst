@@ -1,0 +1,175 @@
+===========
+Release 1.1
+===========
+
+Release 1.1 adds the ``PASS_DONE`` flag (``STATUS[20]``) and ID release 0x02 to
+the register file of ``xtc_top`` as a functional ECO on release 1.0's routed
+top, and carries three corrections from the review of the 1.0 hand-off. The
+partitions are release 1.0's, unchanged.
+
+The change
+==========
+
+``rtl/``, ``tb/`` and ``model/`` are release 1.0's. ``eco/rtl.patch``,
+``eco/tb.patch`` and ``eco/model.patch`` hold the change, and ``make
+eco-sources`` applies them to a copy in ``build/eco1``. The bench patch was
+written from the interface specification's new rows. It adds the ``pass_done``
+run and checks ``PASS_DONE`` at the end of every pass of the other runs. The
+exact cycle in which a clear meets the set is held by a check on the register
+file in a bench build of its own (``make eco-probe``), because the sign-off
+bench may not reach inside the design.
+
+.. list-table:: Release 1.1 bench and model
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/xtc_top_eco1.toml --only design,bench``
+     - PASS, 11 runs (``pass_done`` among them)
+   * - The same on release 1.0 (``signoff/xtc_top.toml``)
+     - PASS, 10 runs, with the 1.0 bench and RTL
+   * - Mutants and coverage of the ECO's configuration
+     - 26 of 30 (19 of 20 in control), lines 98.97%, branches 99.02%
+   * - ``make eco-probe``
+     - PASS, 63 pass ends, 4 with a clear in the pass-end cycle
+   * - ``make eco-model``
+     - PASS, model self-test (98 checks) and the ECO's register case
+       regenerated equal to ``tests/cases/eco1``
+
+The patched register file was also broken on purpose in scratch copies. Setting
+``PASS_DONE`` one cycle late and a clear that ignores the byte-2 strobe both
+fail ``pass_done``. A clear that wins over the set passes the port-level bench
+and fails ``make eco-probe``. None of the 30 drawn mutants fell in the
+``PASS_DONE`` logic.
+
+The ECO stage
+=============
+
+The ECO is the top's ``eco1`` variant (``flow/xtc_top/eco1.mk``). Its
+synthesis reads the patched RTL, and its ECO stage (``flow/xtc_top/eco1.tcl``,
+with its own procedures in ``flow/xtc_top/eco1_procs.tcl``) starts from a copy of
+release 1.0's routed top as the clock stage left it, ``5_0_start.odb``, whose
+checksum it writes beside the copy. Release 1.0's stages never read the ECO's
+files, so a change to them reruns only the ECO.
+
+The stage reads the resynthesized netlist and takes the fan-in cone of each
+register whose function changed (``response_rdata[8]``, ``[9]`` and ``[20]``)
+and of the new ``pass_done_flag``, back to flops, partitions and ports. It
+copies the cones into the database, joins their inputs to the nets of the
+same flops (register names match, gate and net names do not), and removes the
+gates that then drive nothing. The new cells are placed beside the changed
+registers, in the fill of a 12 um window, with every other cell locked. The new
+flop takes its nearest register-file neighbour's clock leaf and scan enable and
+goes into that neighbour's chain. Only the changed nets are routed again.
+Timing is then read on extracted wires, and what the change broke is repaired
+with new buffers, every cell of the start set dont_touch.
+
+Corrections of the 1.0 hand-off
+===============================
+
+Clock tree delays of the timing models
+--------------------------------------
+
+``write_timing_model`` picks, for each clock port, the sink with the earliest
+and the latest whole latency, which at the top counts the clock tree inside a
+partition from the partition model's own clock tree paths. It then writes only
+the network latency to that sink's pin. The latest sink at the top is a flop
+inside a partition, so release 1.0's top model got the partition clock pin's
+arrival as its maximum (220.7 ps at SS), below the minimum at a flop of the top
+(301.8 ps). The models are now written by ``flow/common/timing_model.tcl`` for
+both the partitions' abstracts and the views: it writes the model, reads
+``report_clock_latency -include_internal_latency`` without OCV derate (the
+model's figures carry none), checks that each written figure equals the
+report's network latency to the same sink, and puts the whole latency in its
+place.
+
+On the partitions' models at 4_cts (scratch build) and at 6_final (the rebuild
+below) every figure already was the whole latency and was left as written. On
+a placed top with those models, the two maximum clock tree paths of ``clk``
+took the partitions' delay (rising 4,800.8 to 4,998.7 ps on a top without a
+tree), and ``axi_clk`` was left as written. ``scripts/check_liberty.py`` (in
+``make views``) and ``make check-liberty-fails`` were written, but have not yet
+run on the views of a release, which need the rebuild.
+
+Stage hashes
+------------
+
+``flow/common/stamp.tcl`` now counts a setting only where ORFS lists its stage,
+or where the project's or the platform's settings set it (``settings.mk``, the
+level's ``config.mk``, the platform's ``config.mk``). The environment, make's
+command line and ORFS's folders are left out, and the project folder is written
+as a token. ``make stages`` at the later commits, in a separate clone on the
+rebuild's folder, lists every stage that the rebuild has finished as up to
+date, so the ECO's rules and the per-release scripts change no release 1.0
+stage input.
+
+Both sides were shown once in a clone of its own (``hashdemo``) holding a copy
+of the rebuild's ``xtc_slice`` folder:
+
+* ``make stages SIGNOFF_JOBS=3`` listed every stage of ``xtc_slice`` up to date,
+  and ``make final-xtc_slice SIGNOFF_JOBS=3`` ran none.
+* ``export PWR_NETS_VOLTAGES = VDD 0.7`` added to the slice's settings, which
+  only its finishing stage reads, made ``make stages`` list synthesis to
+  routing up to date, the finishing stage with changed inputs, and the slice's
+  abstract and every stage of the top after it. ``make final-xtc_slice`` then
+  ran the finishing stage alone (136 s), after which the abstract listed
+  changed inputs.
+* ``make signoff-xtc_slice SIGNOFF_JOBS=3`` then found every flow stage up to
+  date and ran the slice's sign-off on three threads: SIGNOFF PASS.
+
+The whole ``make signoff SIGNOFF_JOBS=3`` waits for the rebuild of the top.
+
+Planned size
+------------
+
+The plan's size table now gives the placed cells of release 1.0 beside the
+first plan, with the reason for each difference. The README keeps the
+comparison with the requirements' figure of about 109,000.
+
+Rebuild of release 1.0
+======================
+
+Release 1.0 is rebuilt from an empty build folder in a clone of its own, with
+``make -k -j 4 final-xtc_slice final-xtc_estimator final-xtc_top``, the
+partitions on four threads each and the top on eight as in the clean run. It
+began at commit c9e68db (the stage hashes) and went on at 1a04363 (the timing
+model's derate) before any stage that the later commit changes had run, so by
+content every stage has the inputs of 1a04363 and of every later commit.
+
+.. list-table:: Rebuild against the clean run, by level
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Clean run
+     - Rebuild
+   * - ``xtc_slice`` setup / hold (ps)
+     - +21.2 / +10.1
+     - +21.2 / +10.1
+   * - ``xtc_slice`` wire length (um), cell area (um2)
+     - 85,610, 2,850.81
+     - 85,610, 2,850.81
+   * - ``xtc_slice`` power (mW)
+     - 18.97
+     - 18.97
+   * - ``xtc_slice`` GDS (sha256)
+     - not recorded
+     - ``6b63661b6621335f81344ddc8b9ad563aa0ce84c``
+       ``b8abe84cbc99e0f22356bb90``
+
+The slice's ``signoff run --record`` in the rebuild (SIGNOFF PASS, 27 checks)
+left ``runs/signoff.csv`` unchanged, so every figure that it records equals the
+clean run's. The clean run recorded no GDS checksum, so only the figures can be
+compared.
+
+Machine time
+============
+
+On this machine every flow stage takes about 1.9 times as long as in the clean
+run (slice routing 4,898 s against 2,532 s). A rebuild of release 1.0 from an
+empty folder therefore takes about 6.5 hours, ``make signoff`` with the ECO
+about 2.5 hours, and ``--release`` of four configurations with the DRC draws
+about 2 hours side by side. The release run cannot follow a rebuild in the same
+working day, so the release commit changes no input of a release 1.0 stage,
+and the build folder of the rebuild is the release's.
