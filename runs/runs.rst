@@ -333,6 +333,16 @@ typical-only view and are estimates.
      - 0 (3 draws of 109 of 544 windows)
      - 2,354.9
      - clean_run
+   * - rebuild of 1.0, slice
+     - ``xtc_slice``
+     - GDS from an empty folder, sign-off (SIGNOFF PASS)
+     - +21.2
+     - 0
+     - +10.1
+     - 0
+     - 0 (1 draw of 36 of 70 windows)
+     - 2,850.8
+     - release_1_1
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and
