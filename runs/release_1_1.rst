@@ -157,11 +157,26 @@ content every stage has the inputs of 1a04363 and of every later commit.
      - not recorded
      - ``6b63661b6621335f81344ddc8b9ad563aa0ce84c``
        ``b8abe84cbc99e0f22356bb90``
+   * - ``xtc_estimator`` setup / hold (ps)
+     - +36.4 / +16.9
+     - +36.4 / +16.9
+   * - ``xtc_estimator`` wire length (um), cell area (um2)
+     - 127,105, 3,987.16
+     - 127,105, 3,987.16
+   * - ``xtc_estimator`` power (mW)
+     - 27.42
+     - 27.42
+   * - ``xtc_estimator`` GDS (sha256)
+     - not recorded
+     - ``34e2aa778216c940e76b9c19d6ee8f9d9c1d0228``
+       ``542b4c7d3552db82a119591a``
 
-The slice's ``signoff run --record`` in the rebuild (SIGNOFF PASS, 27 checks)
-left ``runs/signoff.csv`` unchanged, so every figure that it records equals the
-clean run's. The clean run recorded no GDS checksum, so only the figures can be
-compared.
+Each partition's ``signoff run --record`` in the rebuild (SIGNOFF PASS, 27
+checks each) left ``runs/signoff.csv`` unchanged, so every figure that it
+records equals the clean run's, the estimator's ECO route included. The clean
+run recorded no GDS checksum, so only the figures can be compared; the
+checksums above are recorded for the next rebuild. The estimator's ECO stage
+took 5,593 s here against 2,391 s in the clean run.
 
 Machine time
 ============

@@ -343,6 +343,16 @@ typical-only view and are estimates.
      - 0 (1 draw of 36 of 70 windows)
      - 2,850.8
      - release_1_1
+   * - rebuild of 1.0, estimator
+     - ``xtc_estimator``
+     - GDS from an empty folder, sign-off (SIGNOFF PASS)
+     - +36.4
+     - 0
+     - +16.9
+     - 0
+     - 0 (1 draw of 36 of 112 windows)
+     - 3,987.2
+     - release_1_1
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and
