@@ -181,10 +181,38 @@ took 5,593 s here against 2,391 s in the clean run.
 Machine time
 ============
 
-On this machine every flow stage takes about 1.9 times as long as in the clean
-run (slice routing 4,898 s against 2,532 s). A rebuild of release 1.0 from an
-empty folder therefore takes about 6.5 hours, ``make signoff`` with the ECO
-about 2.5 hours, and ``--release`` of four configurations with the DRC draws
-about 2 hours side by side. The release run cannot follow a rebuild in the same
-working day, so the release commit changes no input of a release 1.0 stage,
-and the build folder of the rebuild is the release's.
+On this machine the flow's stages take 1.9 to 3 times as long as in the clean
+run: slice routing 4,898 s against 2,532 s, the estimator's ECO stage 5,593 s
+against 2,391 s, and the top's placement 705 s against 229 s while other runs
+shared the cores. The rebuild began at 01:30 and reached the top's routing at
+05:30. From there the plan is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Clean run
+     - Planned here
+   * - The top's routing, ECO, patch, clock and finishing stages
+     - 1 h 35 min
+     - 3 h 30 min
+   * - The register file ECO and its finishing stage (eight threads)
+     -
+     - 1 h
+   * - ``make signoff``: four sign-off runs side by side, then the scripts of
+       both releases
+     - 1 h 8 min (three levels)
+     - 2 h 30 min
+   * - ``make release`` (four configurations) beside ``make drc-draws-xtc_top_eco1``
+     - 45 min (the top)
+     - 2 h
+   * - ``make views`` and ``make views RELEASE=1.1``
+     - 8 min
+     - 30 min
+
+The whole release run does not fit in one working session, so it is split at
+stage boundaries. The build folder of the rebuild is the release's, every
+commit from here on changes no input of a release 1.0 stage (``make stages``
+lists each finished stage as up to date), and a stopped run restarts at the
+first stage whose stamp is missing.
