@@ -117,8 +117,9 @@ What has landed:
   reasons for the differences.
 
 What is open: release 1.0 is being rebuilt from an empty folder with these
-corrections (the slice has rebuilt and signed off with the clean run's figures
-exactly), and the ECO has not yet run on that rebuild. Its goals, the `except`
+corrections. Both partitions have rebuilt and signed off with the clean run's
+figures exactly, and the top is in its stages. The ECO has been tried on a
+scratch top, not yet on the rebuilt release 1.0. Its goals, the `except`
 entries of its `[frozen]` table, its sign-off, `--release`, the DRC draws and
 the views of release 1.1 wait for that run.
 
