@@ -65,6 +65,47 @@ goes into that neighbour's chain. Only the changed nets are routed again.
 Timing is then read on extracted wires, and what the change broke is repaired
 with new buffers, every cell of the start set dont_touch.
 
+Trial on a scratch top
+----------------------
+
+Before the rebuilt release 1.0 top was available, the stage ran on a scratch
+top: the same RTL and flow, placed with the partitions' abstracts at
+placement, and routed by ORFS without the ECO, patch and clock stages, on four
+threads. It is not release 1.0's layout, and its start had timing misses of
+its own (198 at flow level), so its figures only show that the stage works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - cones
+     - 94 gates, 35 cone inputs, 4 registers (26 s)
+   * - start
+     - extraction of the start (37 s)
+   * - edit
+     - 95 cells added (the flop and 94 gates), 12 dead gates removed, 536 fill
+       cells removed in the 12 um window, largest displacement 3.5 um, the new
+       flop on ``clknet_leaf_80_clk_regs`` and stitched after
+       ``response_rdata[14]``, 148 nets routed, 0 router violations (3,699 s,
+       of which about 50 minutes detailed routing)
+   * - extract
+     - 25 s
+   * - repair
+     - misses 224 against the start's 198: hold at FF -12.0 ps into the new
+       flop's D pin and -10.7 ps from it to its chain successor, and setup at SS
+       down from -88.5 ps (11 endpoints) to -153.3 ps (26 endpoints)
+
+The changed registers kept their margins: the worst setup into
+``response_rdata[8]``, ``[9]`` and ``[20]`` went from +118.9, +162.2 and
++184.4 ps to +267.0, +258.4 and +332.5 ps, and their worst hold at FF stayed
+between +20.6 and +33.6 ps. The new flop's two hold misses are what the repair
+is for. The setup misses that grew on other endpoints were not traced in the
+trial; the cone inputs now drive a second copy of the address decode, so the
+load on the address and data registers' nets is the first suspect, and the
+trial on release 1.0's start will show whether it matters there.
+
 Corrections of the 1.0 hand-off
 ===============================
 
