@@ -12,3 +12,8 @@ PARTITION_RESULTS = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
 export ECO1_REGISTERS = u_register_file/response_rdata[8] u_register_file/response_rdata[9] \
                         u_register_file/response_rdata[20] u_register_file/pass_done_flag
 export ECO1_FILL_WINDOW = 12
+
+# Cone inputs whose source lies farther than this, in um, from the changed
+# registers get a buffer beside the source
+export ECO1_BUFFER_DISTANCE = 20
+export ECO1_BUFFER_CELL = BUFx4_ASAP7_75t_R

@@ -85,10 +85,17 @@ if {$step eq "edit"} {
   set fill_removed [eco1_remove_fill $target $::env(ECO1_FILL_WINDOW)]
   puts "ECO1 fill: [llength $fill_removed] fill cells removed in a $::env(ECO1_FILL_WINDOW) um window at $target"
 
+  lappend fill_removed {*}[eco1_clear_fill $input_buffers 1.0]
+
   # Place the new cells beside the changed registers, every other cell locked
+  # The input buffers stay beside their sources.
   set before [eco_lock_cells]
   eco1_place $new_cells $target
+  foreach buffer $input_buffers {
+    $buffer setPlacementStatus PLACED
+  }
   eco_legalize $before
+  lappend new_cells {*}$input_buffers
 
   # Clock the new flops and stitch them into their neighbours' chains
   set scan_nets {}
@@ -182,6 +189,13 @@ if {$misses > $start_misses} {
   repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   set_dont_use $hold_cells
   eco_misses ECO1 repaired
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  lappend fill_removed {*}[eco1_clear_fill $added 1.0]
   eco_legalize $before
   set nets [eco_cell_nets [eco_changed_cells $before ECO1]]
   puts "ECO1 repair: [llength $nets] nets to route again"

@@ -167,6 +167,12 @@ proc eco1_copy_cones {cones} {
   }
 
   # Join the cone inputs to the database's nets
+  # Each input takes the copy of its signal nearest to the changed registers,
+  # since a flop's own output net may have been split by buffers towards far
+  # loads. Joined at the flop, the trial's cones loaded one x1 flop with 49 fF
+  # and 631 ps of slew.
+  set target [eco1_centroid $changed]
+  set input_buffers {}
   dict for {net driver} [dict get $cones inputs] {
     if {[dict exists $net_map $net]} {
       continue
@@ -184,7 +190,26 @@ proc eco1_copy_cones {cones} {
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
       error "ECO1: cone input $net from $inst_name/$pin has no net in the database"
     }
-    dict set net_map $net [[$inst findITerm $pin] getNet]
+    set copy [eco1_nearest_copy [[$inst findITerm $pin] getNet] $target]
+
+    # Drive a far cone from a buffer beside the source
+    # The source's other loads then see one buffer input in place of the
+    # cone's wire.
+    set source [[$copy getFirstOutput] getInst]
+    if {[eco1_distance $source {*}$target] > $::env(ECO1_BUFFER_DISTANCE)} {
+      set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO1_BUFFER_CELL)] [eco1_new_name input_buffer inst]]
+      set output [eco1_new_net input]
+      [$buffer findITerm A] connect $copy
+      [$buffer findITerm Y] connect $output
+      $buffer setOrient R0
+      $buffer setLocation {*}[$source getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend input_buffers $buffer
+      puts [format "ECO1 inputs: %s buffered beside %s, %.1f um from the changed registers" [$copy getName] \
+        [$source getName] [eco1_distance $source {*}$target]]
+      set copy $output
+    }
+    dict set net_map $net $copy
   }
 
   # Create the gates
@@ -207,8 +232,57 @@ proc eco1_copy_cones {cones} {
     }
     [[$block findInst $flop_name] findITerm D] connect [dict get $net_map $net]
   }
-  puts "ECO1 copy: [llength $new_cells] cells and [dict size $net_map] nets joined"
-  return [dict create old_nets $old_nets changed $changed new_flops $new_flops new_cells $new_cells]
+  puts "ECO1 copy: [llength $new_cells] cells, [llength $input_buffers] input buffers and [dict size $net_map] nets joined"
+  return [dict create old_nets $old_nets changed $changed new_flops $new_flops new_cells $new_cells \
+    input_buffers $input_buffers]
+}
+
+# Net nearest to a point, in um, among a net and the nets that buffers and
+# delay cells drive from it
+proc eco1_nearest_copy {net target} {
+  lassign $target x y
+  set best $net
+  set best_distance ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set best_distance [eco1_distance [$driver getInst] $x $y]
+  }
+  set pending [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]
+            || [$next getSigType] eq "CLOCK"} {
+          continue
+        }
+        dict set seen [$next getName] 1
+        lappend pending $next
+        set distance [eco1_distance $inst $x $y]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $next
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best ne $net} {
+    puts [format "ECO1 inputs: %s taken from %s, %.1f um from the changed registers" [$net getName] \
+      [$best getName] $best_distance]
+  }
+  return $best
+}
+
+proc eco1_distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs([ord::dbu_to_microns $ix] - $x) + abs([ord::dbu_to_microns $iy] - $y)}]
 }
 
 # A net that still feeds an input or an output port
@@ -334,6 +408,19 @@ proc eco1_remove_fill {center size} {
       lappend removed [$inst getName]
       odb::dbInst_destroy $inst
     }
+  }
+  return $removed
+}
+
+# Remove the fill under and beside some placed cells; returns the fill's names
+proc eco1_clear_fill {insts margin} {
+  set removed {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set center [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set size [expr {[ord::dbu_to_microns [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]] + 2.0 * $margin}]
+    lappend removed {*}[eco1_remove_fill $center $size]
   }
   return $removed
 }
