@@ -101,10 +101,28 @@ The changed registers kept their margins: the worst setup into
 ``response_rdata[8]``, ``[9]`` and ``[20]`` went from +118.9, +162.2 and
 +184.4 ps to +267.0, +258.4 and +332.5 ps, and their worst hold at FF stayed
 between +20.6 and +33.6 ps. The new flop's two hold misses are what the repair
-is for. The setup misses that grew on other endpoints were not traced in the
-trial; the cone inputs now drive a second copy of the address decode, so the
-load on the address and data registers' nets is the first suspect, and the
-trial on release 1.0's start will show whether it matters there.
+is for.
+
+The setup misses that grew are the registers that a ``PASS`` write loads
+(``pass_window``, ``pass_frames``, ``pass_op``, ``pass_start``,
+``pass_busy``), from +69.9 ps to -152.9 ps on ``pass_window[3]``. The edit had
+joined a cone input at the output net of ``u_return_stop/pat_busy[1]``, an x1
+flop 236 um from the register file, whose net then carried 48.7 fF and 631 ps
+of slew:
+
+.. code-block:: text
+
+   ^ u_return_stop/pat_busy[1]$_SDFF_PN1_/QN   48.7 fF  630.8 ps slew  280.8 ps
+   v u_return_stop/_078_/Y (INVx2)                      140.9 ps slew  113.9 ps
+   ...
+   ^ u_register_file/pass_window[3]$_SDFFE_PN0P_/D                    -152.9 ps slack
+
+The stage now joins each cone input at the copy of its signal (through
+buffers and delay cells) nearest to the changed registers, and drives a cone
+whose source lies more than 20 um away from a BUFx4 placed beside the source,
+so that the source's own loads see one buffer input. On the same start, 17 of
+the 35 inputs got such a buffer, all legalized within 3.5 um. The trial was
+started again with this version; its result is not part of this record yet.
 
 Corrections of the 1.0 hand-off
 ===============================
