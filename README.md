@@ -121,7 +121,18 @@ corrections. Both partitions have rebuilt and signed off with the clean run's
 figures exactly, and the top is in its stages. The ECO has been tried on a
 scratch top, not yet on the rebuilt release 1.0. Its goals, the `except`
 entries of its `[frozen]` table, its sign-off, `--release`, the DRC draws and
-the views of release 1.1 wait for that run.
+the views of release 1.1 wait for that run. Known weaknesses of the change so
+far:
+
+- A clear in the very cycle in which a pass ends (set wins) is judged only by
+  `make eco-probe`. The sign-off bench cannot reach inside the design, and
+  none of the 30 drawn mutants fell in the `PASS_DONE` logic.
+- The scratch trial showed that joining the cones at a far flop's output net
+  cost 150 ps of setup elsewhere; the stage now buffers such inputs beside
+  their sources, and that version has only been placed, not yet routed and
+  timed.
+- Each routing pass of the ECO is a detailed-route pass over the whole top
+  (about 50 minutes on four threads here), however small the change.
 
 ## Release 1.0
 
