@@ -157,9 +157,9 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 eco1_report edit
 
 # Repair what the change broke, with new buffers only
-# Every cell and net of the start is dont_touch, but for the nets of the new
-# cells, so the repairs neither resize nor remove a start cell, the legalizer
-# moves only new cells, and no miss that the start already had is touched.
+# Every net of the start is dont_touch but for the nets of the new cells, so no
+# miss that the start already had is touched, and the legalizer moves only new
+# cells. No start cell may change its master, which is checked below.
 if {$misses > $start_misses} {
   set new_cells {}
   foreach inst [$block getInsts] {
@@ -167,13 +167,10 @@ if {$misses > $start_misses} {
       lappend new_cells $inst
     }
   }
-  set_dont_touch [get_cells -hierarchical *]
+  set eco_nets [eco_cell_nets $new_cells]
   set_dont_touch [get_nets -hierarchical *]
-  foreach name [eco_cell_nets $new_cells] {
+  foreach name $eco_nets {
     unset_dont_touch [get_nets [eco1_pattern $name]]
-  }
-  foreach inst $new_cells {
-    unset_dont_touch [get_cells [eco1_pattern [$inst getName]]]
   }
   set fill_removed [eco1_remove_fill [eco1_centroid $new_cells] $::env(ECO1_FILL_WINDOW)]
   puts "ECO1 repair: [llength $fill_removed] fill cells removed beside the new cells"
@@ -181,18 +178,36 @@ if {$misses > $start_misses} {
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   global_route -start_incremental
   set before [eco_lock_cells]
+
+  # Buffer the new cells' nets for slew and capacitance
+  # Only they are free of dont_touch, and repair_design adds buffers and sizes
+  # only the cells that it adds.
+  set start_cells [get_cells -hierarchical *]
+  set_dont_touch $start_cells
+  foreach inst $new_cells {
+    unset_dont_touch [get_cells [eco1_pattern [$inst getName]]]
+  }
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-  set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-  set_dont_use $hold_cells
+  unset_dont_touch $start_cells
+
+  # Delay the hold misses on the new cells' nets with delay cells
+  # repair_timing -hold stopped on the trial (RSZ-3009) where it could buffer
+  # only some loads of the new flop's output, so each miss gets delay cells in
+  # front of its own pin.
+  eco1_fix_hold $eco_nets 5.0
+  unset_dont_touch [get_nets -hierarchical *]
   eco_misses ECO1 repaired
   set added {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       lappend added $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      error "The ECO's repair resized $name, a cell of the start"
     }
   }
   lappend fill_removed {*}[eco1_clear_fill $added 1.0]

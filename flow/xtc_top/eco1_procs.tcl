@@ -527,3 +527,54 @@ proc eco1_report {label} {
     report_checks -path_delay min -scenes fast -digits 1 -to [get_pins [$flop getName]/D]
   }
 }
+
+# Worst hold slack of a pin over the corners, in ps
+proc eco1_hold_slack {pin} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    foreach end [sta::find_timing_paths -path_delay min -scenes $corner -to $pin -group_path_count 1] {
+      set slack [expr {[$end slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Put delay cells in front of each hold miss whose pin is on one of the nets
+# Up to four cells a pin, each sized by what is still missing.
+proc eco1_fix_hold {nets margin} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set added 0
+  foreach pin [lsort -unique $pins] {
+    for {set round 1} {$round <= 4} {incr round} {
+      set slack [eco1_hold_slack [get_pins $pin]]
+      if {$slack eq "" || $slack >= $margin} {
+        break
+      }
+      set missing [expr {$margin - $slack}]
+      set cell [expr {$missing > 30 ? "HB4xp67_ASAP7_75t_R" : ($missing > 15 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R")}]
+      set iterm [$block findITerm $pin]
+      set location [lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}]
+      set name [eco1_new_name hold_[incr ::eco1_hold_count] inst]
+      insert_buffer -buffer_cell $cell -net [get_nets [eco1_pattern [[$iterm getNet] getName]]] \
+        -load_pins [get_pins $pin] -location $location -buffer_name $name -net_name [eco1_new_name hold_net_$::eco1_hold_count net]
+      puts [format "ECO1 hold: %s %.1f ps, %s added" $pin $slack $cell]
+      incr added
+    }
+  }
+  puts "ECO1 hold: $added delay cells on [llength [lsort -unique $pins]] register pins"
+}
