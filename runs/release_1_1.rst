@@ -124,6 +124,16 @@ so that the source's own loads see one buffer input. On the same start, 17 of
 the 35 inputs got such a buffer, all legalized within 3.5 um. The trial was
 started again with this version; its result is not part of this record yet.
 
+The first repair step stopped with RSZ-3009: ``repair_timing -hold`` wanted to
+buffer only the new flop's chain successor, a start cell that was dont_touch.
+The repair now runs ``repair_design`` with the start's cells and the start's
+other nets dont_touch, and puts delay cells in front of each hold miss on a
+new cell's net. On the first trial's edit it added 14 buffers on 3 nets and
+two HB2 delay cells, which took the new flop's D pin (-12.0 ps) and its chain
+successor's SI pin (-10.7 ps) to the start's hold (fast hold -8.3 ps on one
+endpoint of the start's own, against -8.4 ps at the start). Its routing had
+not finished when this record was written.
+
 Corrections of the 1.0 hand-off
 ===============================
 
