@@ -131,8 +131,12 @@ other nets dont_touch, and puts delay cells in front of each hold miss on a
 new cell's net. On the first trial's edit it added 14 buffers on 3 nets and
 two HB2 delay cells, which took the new flop's D pin (-12.0 ps) and its chain
 successor's SI pin (-10.7 ps) to the start's hold (fast hold -8.3 ps on one
-endpoint of the start's own, against -8.4 ps at the start). Its routing had
-not finished when this record was written.
+endpoint of the start's own, against -8.4 ps at the start). Twelve of the wire
+buffers that ``repair_design`` put along a long net lay over a partition and
+could not be legalized (DPL-0036). The stage now moves such a buffer to the
+nearest channel beside the partition and clears the fill within 3 um of every
+new buffer, after which all were legalized within 2.7 um and 21 nets were left
+to route. That routing had not finished when this record was written.
 
 Corrections of the 1.0 hand-off
 ===============================

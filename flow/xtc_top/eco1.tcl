@@ -210,7 +210,16 @@ if {$misses > $start_misses} {
       error "The ECO's repair resized $name, a cell of the start"
     }
   }
-  lappend fill_removed {*}[eco1_clear_fill $added 1.0]
+  eco1_move_off_blocks $added
+  lappend fill_removed {*}[eco1_clear_fill $added 3.0]
+
+  # Take the removed fill off the list of locked cells
+  set ::eco_locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      lappend ::eco_locked $inst
+    }
+  }
   eco_legalize $before
   set nets [eco_cell_nets [eco_changed_cells $before ECO1]]
   puts "ECO1 repair: [llength $nets] nets to route again"

@@ -425,6 +425,38 @@ proc eco1_clear_fill {insts margin} {
   return $removed
 }
 
+# Move cells that lie over a partition to the nearest channel beside it
+# repair_design puts wire buffers along the straight line of a long net, over
+# the partitions, where the legalizer finds no row within its reach.
+proc eco1_move_off_blocks {insts} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set gap [ord::microns_to_dbu 1.0]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set moves [list \
+        [list [expr {$x - [$box xMin] + $gap}] [expr {[$box xMin] - $gap}] $y] \
+        [list [expr {[$box xMax] - $x + $gap}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin] + $gap}] $x [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $y + $gap}] $x [expr {[$box yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] - new_x new_y
+      $inst setLocation $new_x $new_y
+      puts [format "ECO1 place: %s moved off a partition by %.1f um" [$inst getName] \
+        [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]]
+      break
+    }
+  }
+}
+
 # Put new cells at a point, in um, for the legalizer to spread
 proc eco1_place {insts target} {
   lassign $target x y
