@@ -11,12 +11,24 @@
 lassign $argv vars_file stages project_dir work_dir
 set extras [lrange $argv 4 end]
 
-# Read the settings as ORFS exports them
-source $vars_file
+# Read the settings as ORFS exports them, one `set env(NAME) "VALUE"` a line.
+# Values keep their square brackets (register names such as rdata[8]): only
+# variables and backslashes are substituted, as ORFS means them.
 set channel [open $vars_file]
-set names [lsort -unique [regexp -all -inline -line {^set env\(\w+\)} [read $channel]]]
+set names {}
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {![regexp {^set env\((\w+)\) "(.*)"$} $line -> name value]} {
+    puts stderr "stamp: unparsed line in $vars_file: $line"
+    exit 1
+  }
+  set ::env($name) [subst -nocommands $value]
+  lappend names $name
+}
 close $channel
-set names [lmap name $names {string range $name 8 end-1}]
+set names [lsort -unique $names]
 
 # Collect the stage of every ORFS variable
 set yaml [open $::env(FLOW_HOME)/scripts/variables.yaml]
