@@ -168,12 +168,14 @@ if {$misses > $start_misses} {
     }
   }
   set eco_nets [eco_cell_nets $new_cells]
+  # The fill goes before the nets are held: removing a fill cell disconnects
+  # its supply pins (ODB-0372 on a dont_touch supply net)
+  set fill_removed [eco1_remove_fill [eco1_centroid $new_cells] $::env(ECO1_FILL_WINDOW)]
+  puts "ECO1 repair: [llength $fill_removed] fill cells removed beside the new cells"
   set_dont_touch [get_nets -hierarchical *]
   foreach name $eco_nets {
     unset_dont_touch [get_nets [eco1_pattern $name]]
   }
-  set fill_removed [eco1_remove_fill [eco1_centroid $new_cells] $::env(ECO1_FILL_WINDOW)]
-  puts "ECO1 repair: [llength $fill_removed] fill cells removed beside the new cells"
   source $::env(FASTROUTE_TCL)
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   global_route -start_incremental
