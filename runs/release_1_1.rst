@@ -121,8 +121,7 @@ The stage now joins each cone input at the copy of its signal (through
 buffers and delay cells) nearest to the changed registers, and drives a cone
 whose source lies more than 20 um away from a BUFx4 placed beside the source,
 so that the source's own loads see one buffer input. On the same start, 17 of
-the 35 inputs got such a buffer, all legalized within 3.5 um. The trial was
-started again with this version; its result is not part of this record yet.
+the 35 inputs got such a buffer, all legalized within 3.5 um.
 
 The first repair step stopped with RSZ-3009: ``repair_timing -hold`` wanted to
 buffer only the new flop's chain successor, a start cell that was dont_touch.
@@ -136,7 +135,41 @@ buffers that ``repair_design`` put along a long net lay over a partition and
 could not be legalized (DPL-0036). The stage now moves such a buffer to the
 nearest channel beside the partition and clears the fill within 3 um of every
 new buffer, after which all were legalized within 2.7 um and 21 nets were left
-to route. That routing had not finished when this record was written.
+to route. That routing did not run: the trial was started again with every
+change above, on the same scratch top and four threads (variant ``eco1b``).
+
+.. list-table:: Second trial on the scratch top
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Result
+   * - edit
+     - 112 cells added (the flop, 94 gates and 17 input buffers), 12 dead
+       gates removed, 536 fill cells removed, 169 nets routed, 0 router
+       violations (3,498 s)
+   * - timing of the edit
+     - setup at SS -88.5 ps on 11 endpoints, as at the start; 199 misses
+       against the start's 198, the one more being the new flop's hold
+       (-11.1 ps into its D pin, -10.8 ps from it to its chain successor);
+       the changed registers' worst setup +269.3, +330.1 and +331.4 ps
+   * - repair
+     - 2 HB2 delay cells, 5 wire buffers moved off a partition (at most
+       9.4 um), 12 nets routed again, 0 router violations (3,659 s)
+   * - timing after the repair
+     - the new flop's hold +12.6 ps (D) and +14.2 ps (from Q); setup -88.5 ps
+       as at the start; fast hold -12.1 ps on one endpoint of the start,
+       against -8.4 ps at the start
+   * - finishing
+     - ``do-finish`` wrote ``6_final.odb``; the GDS merge stopped because the
+       scratch folder holds no partition GDS, so no GDS was written
+
+The PASS registers kept their start slack, so the input buffers cured the
+setup loss of the first trial. The start endpoint whose fast hold fell by
+3.7 ps shows the cost of those buffers: a source that drives a buffer in
+place of a far cone input gets a lighter net and a faster edge to its other
+loads. On release 1.0's start, which has no miss, the ECO below is timed for
+the same effect.
 
 Corrections of the 1.0 hand-off
 ===============================
