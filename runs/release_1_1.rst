@@ -171,6 +171,74 @@ place of a far cone input gets a lighter net and a faster edge to its other
 loads. On release 1.0's start, which has no miss, the ECO below is timed for
 the same effect.
 
+The ECO on release 1.0
+======================
+
+The ECO stage ran twice on release 1.0's rebuilt top (start ``5_0_start.odb``,
+sha256 ``8ec308b5fbeb36003bdf86ebfda52a309cea172c1bc729b8ceb090f49647c5f2``),
+each with ``make eco1`` on eight threads: once in the build folder of the
+release, and once as the trial in a scratch copy of that folder. Both wrote the
+same ``6_final.odb`` (sha256 ``46287e405cfe7111dbde7d350ddf62619b465b2b``
+``9b724ac6b338fda9d86677a6``). The GDS files differ in their checksums; their
+content was not compared. The trial's first attempt was stopped by the kernel
+for lack of memory while three detailed routers of the top ran at once (about
+16 GB each); two at once ran through.
+
+.. list-table:: The ECO on release 1.0, from the stage's log and the frozen check
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - start, flow timing
+     - no setup, hold, slew or capacitance miss at SS or FF
+   * - edit
+     - 112 cells added (the flop, 94 gates, 17 input buffers), 12 dead gates
+       removed, 574 fill cells removed, 168 nets routed, 0 router violations
+       (2,168 s in the build)
+   * - edit, flow timing
+     - 3 slew misses, no timing miss
+   * - repair
+     - 6 wire buffers on the new cells' nets, no delay cell, 9 nets routed
+       again, 0 router violations; then no miss of any kind
+   * - new flop
+     - on ``clknet_leaf_79_clk_regs``, stitched after
+       ``response_rdata[17]`` and before ``response_rdata[16]``: chain 8 of
+       the top, 344 flops at release 1.0 and 345 at 1.1, both shifting with 0
+       mismatches (``make scan-shift-xtc_top`` for each release)
+   * - frozen check (``--only frozen``)
+     - cells_added 118, cells_removed 12, cells_resized 0, cells_moved 0,
+       nets_rerouted 267; ports, pins, pin order, outline and layers M8, V7,
+       V8 and M9 unchanged; placement names the 12 removed gates and the clock
+       tree the new flop, which the ``except`` list now holds
+
+.. list-table:: Worst slack of the changed registers, flow timing on extracted wires (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Register
+     - Start, setup SS / hold FF
+     - After the ECO
+   * - ``response_rdata[8]``
+     - +171.7 / +30.8
+     - +265.2 / +50.9
+   * - ``response_rdata[9]``
+     - +206.5 / +29.8
+     - +267.4 / +47.8
+   * - ``response_rdata[20]``
+     - +217.6 / +28.4
+     - +319.9 / +31.4
+   * - ``pass_done_flag``
+     - (new)
+     - +342.3 / +22.3
+
+The goals were set from the trial's figures (commit c55ddd1) before any
+recorded sign-off run of the ECO. The sign-off of release 1.0's rebuilt top,
+run without ``--record`` at commit 7f6eb89, gave SIGNOFF PASS (30 checks) with
+setup +12.961 ps, hold +7.721 ps, 240,960 um of wire and 121.33 mW, the clean
+run's figures; its DRC took 4,362 s. ``make signoff`` with the ECO, ``--release``,
+the DRC draws and the views of release 1.1 have not run.
+
 Corrections of the 1.0 hand-off
 ===============================
 

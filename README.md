@@ -116,21 +116,27 @@ What has landed:
 - The plan's size table gives the measured cells of each level with the
   reasons for the differences.
 
-What is open: release 1.0 is being rebuilt from an empty folder with these
-corrections. Both partitions have rebuilt and signed off with the clean run's
-figures exactly, and the top is in its stages. The ECO has been tried on a
-scratch top, not yet on the rebuilt release 1.0. Its goals, the `except`
-entries of its `[frozen]` table, its sign-off, `--release`, the DRC draws and
-the views of release 1.1 wait for that run. Known weaknesses of the change so
-far:
+What is open: release 1.0 has been rebuilt from an empty folder with these
+corrections. Both partitions signed off with the clean run's figures exactly,
+and a sign-off of the rebuilt top without `--record` (commit 7f6eb89) gave
+SIGNOFF PASS with the clean run's slack, wire length and power. The ECO ran on
+the rebuilt top, in the build and as a trial in a scratch copy, with the same
+database both times: 118 cells added, 12 removed, none resized or moved, 267
+nets rerouted, no timing miss at flow level, the new flop in chain 8. Its goals
+and `except` entries are set from that trial (commit c55ddd1). `make signoff`
+with the ECO, `--release`, the DRC draws and the views of release 1.1 (with
+the Liberty check) have not run, so release 1.1 is not marked. Known
+weaknesses of the change so far:
 
 - A clear in the very cycle in which a pass ends (set wins) is judged only by
   `make eco-probe`. The sign-off bench cannot reach inside the design, and
   none of the 30 drawn mutants fell in the `PASS_DONE` logic.
-- The scratch trial showed that joining the cones at a far flop's output net
-  cost 150 ps of setup elsewhere; the stage now buffers such inputs beside
-  their sources, and that version has only been placed, not yet routed and
-  timed.
+- Buffering a far cone input beside its source lightens the source's net: on
+  the scratch top one start endpoint's fast hold fell by 3.7 ps. On release
+  1.0's top no endpoint missed, but the effect is timed only by the sign-off
+  run that is still to come.
+- Three detailed routers of the top at once ran the machine out of memory
+  (about 16 GB each); run at most two side by side.
 - Each routing pass of the ECO is a detailed-route pass over the whole top
   (about 50 minutes on four threads here), however small the change.
 
