@@ -250,6 +250,16 @@ picture: final-xtc_top
 	  openroad -exit -no_init -no_splash -threads 1 flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/picture/top_boxes.txt runs/layout_top.png
 
+# The window of the release 1.1 ECO on the routed top, its new cells against
+# release 1.0's top in a colour of their own
+.PHONY: picture-eco1
+picture-eco1: final-xtc_top final-xtc_top_eco1
+	@mkdir -p $(BUILD)/picture
+	$(foreach top,xtc_top xtc_top_eco1,PICTURE_DB=$(call results,$(top))/6_final.odb PICTURE_BOXES=$(BUILD)/picture/$(top)_boxes.txt \
+	  openroad -exit -no_init -no_splash -threads 1 flow/common/picture.tcl &&) true
+	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/picture/xtc_top_eco1_boxes.txt runs/layout_top_eco1.png \
+	  $(BUILD)/picture/xtc_top_boxes.txt
+
 # Release that the project's scripts and the views read: 1.0, or 1.1 with the
 # register file ECO's top. The partitions are release 1.0's in both.
 RELEASE ?= 1.0

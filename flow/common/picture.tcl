@@ -4,7 +4,7 @@ read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set out [open $::env(PICTURE_BOXES) w]
 
-# Write the die, then every placed instance by kind
+# Write the die, then every placed instance by kind, with its master and name
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set kind cell
   }
   set box [$inst getBBox]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$master getName]"
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$master getName] [$inst getName]"
 }
 
 # Write the signal pins
