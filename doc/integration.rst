@@ -76,16 +76,28 @@ corner, so any figure that depends on memory timing or power is an estimate.
 
 Each clock pin of a timing model carries a minimum and a maximum clock tree
 path: the earliest and the latest arrival, from the pin, at any register or
-memory clock pin of the level, without OCV derate. At the top they include
-the delay inside the partitions. The clock table gives the same arrivals with
-the 5% late derate, from flat timing of all levels together. ``make
-check-liberty``, which ``make views`` runs, fails a model whose minimum lies
-above its maximum at any corner, or whose SS or FF figures stray more than
-10 ps from the clock table (derate taken out). For a partition the table's
-figures are counted from the arrival at each instance's clock pin. The 10 ps
-allow for the slew at the partition clock pins, which a partition's model is
-written without. ``make check-liberty-fails`` swaps the two figures of the top's SS
-model in a copy and shows that the check fails.
+memory clock pin of the level, without OCV derate and without the driving cell
+of the block's constraints. At the top they include the delay inside the
+partitions, memory clock pins among them. The timer's own clock latency counts
+register clock pins only, so ``make views`` widens each path to the memories'
+clock pins (a slice's earliest sink is a memory's write clock) and, at the top,
+to the partitions' sinks from the partitions' views (``flow/common/views_clock.tcl``).
+``LEVEL_CORNER_clock_ports.csv`` gives, for each clock port, the latency
+without and with the constraints' driving cell and what that cell adds.
+
+The clock table gives late arrivals with the 5% late derate, from flat timing
+of all levels together, and counts the driving cell on the top's clock ports.
+``make check-liberty``, which ``make views`` runs, fails a model whose minimum
+lies above its maximum at any corner, or whose SS or FF figures stray from the
+clock table (derate taken out, and at the top the driving cell's share taken
+out) by more than 10 ps for the maximum or 25 ps for the minimum. The
+maximum is a late arrival in both; the 10 ps allow for the slew at the
+partition clock pins, which a partition's model is written without. The
+minimum is an early arrival in the model and a late one in the table; on
+release 1.0 the two differ by up to 19.9 ps (the top's ``clk`` at SS), hence
+25 ps. For a partition the table's figures are counted from the arrival at
+each instance's clock pin. ``make check-liberty-fails`` swaps the two figures
+of the top's SS model in a copy and shows that the check fails.
 
 ``make check-gds``, which ``make views`` runs last, reads the assembled GDS back
 and checks its top cell, the four slices and the estimator with their layout,
@@ -507,7 +519,7 @@ the shift simulation expects, not the one shifted in.
    * - 8 to 0
      - Top level
      - ``clk``
-     - 343 or 344
+     - 343 or 344; in release 1.1 chain 8 holds 345
    * - 9
      - Top level
      - ``axi_clk``
@@ -521,7 +533,12 @@ the shift simulation expects, not the one shifted in.
      - ``clk``
      - 289
 
-The 42 chains hold 11,858 flops.
+The 42 chains hold 11,858 flops in release 1.0 and 11,859 in release 1.1. The
+register file ECO of release 1.1 put its new flop (``pass_done_flag``) into
+chain 8, after ``response_rdata[17]`` and before ``response_rdata[16]``. That
+chain's end-to-end inversion changes with it (none in release 1.0, one in
+release 1.1), so take each release's expected pattern from its own shift
+simulation (``make scan-shift RELEASE=...``).
 
 Latency
 =======

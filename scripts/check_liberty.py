@@ -100,12 +100,34 @@ def expected(level, top, rows):
     return result
 
 
-def check_view(path, level, top, tables, tolerance):
+# What the constraints' driving cell adds to each clock port's latency, as
+# make views measured it: {clock: (min_ps, max_ps)}
+def clock_drivers(path):
+    added = {}
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    for row in reader:
+        try:
+            added[row["clock"]] = (float(row["min_added"]), float(row["max_added"]))
+        except (KeyError, TypeError, ValueError):
+            raise CheckError(f"{path}: row not understood: {row}")
+    if not added:
+        raise CheckError(f"{path} holds no clock port")
+    return added
+
+
+def check_view(path, level, top, tables, tolerance, min_tolerance):
     failures = []
     figures = clock_tree_paths(path)
     if not figures:
         raise CheckError(f"{path} has no clock tree path")
     corner = path.rsplit("_", 1)[1].split(".")[0]
+    # Flat timing counts the driving cell of the constraints on the top's clock
+    # ports; the model leaves it to the chip. Take it out of the table.
+    drivers = {}
+    if level == top and CORNERS.get(corner) in tables:
+        drivers = clock_drivers(path[:-len(".lib")] + "_clock_ports.csv")
     for pin, values in sorted(figures.items()):
         for edge in ("cell_rise", "cell_fall"):
             if ("min", edge) not in values or ("max", edge) not in values:
@@ -125,16 +147,24 @@ def check_view(path, level, top, tables, tolerance):
         if not wanted:
             failures.append(f"{os.path.basename(path)} {pin}: the clock table has no row for this clock pin")
             continue
+        if level == top and pin not in drivers:
+            failures.append(f"{os.path.basename(path)} {pin}: no driving cell figure for this clock")
+            continue
         for (name, scope), (low, high) in sorted(wanted.items()):
-            for kind, table_value in (("min", low), ("max", high)):
+            for index, (kind, table_value) in enumerate((("min", low), ("max", high))):
                 view_value = values.get((kind, "cell_rise"))
                 if view_value is None:
                     continue
+                note = ""
+                if level == top:
+                    table_value -= drivers[pin][index]
+                    note = f" less {drivers[pin][index]:.1f} ps of driving cell"
                 difference = view_value - table_value
-                verdict = "within" if abs(difference) <= tolerance else "BEYOND"
+                allowed = min_tolerance if kind == "min" else tolerance
+                verdict = "within" if abs(difference) <= allowed else "BEYOND"
                 say(f"{os.path.basename(path)} {pin} {kind} against {scope}: view {view_value:.1f} ps, "
-                    f"table {table_value:.1f} ps, {difference:+.1f} ps, {verdict} {tolerance:.0f} ps")
-                if abs(difference) > tolerance:
+                    f"table {table_value:.1f} ps{note}, {difference:+.1f} ps, {verdict} {allowed:.0f} ps")
+                if abs(difference) > allowed:
                     failures.append(f"{os.path.basename(path)} {pin} {kind}: {difference:+.1f} ps from the clock "
                                     f"table at {scope}")
     return failures
@@ -147,7 +177,9 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="level whose views are checked")
     parser.add_argument("--table", action="append", default=[], metavar="CORNER=CSV",
                         help="clock table of flat timing at slow or fast")
-    parser.add_argument("--tolerance", type=float, default=10.0, help="ps between a view and the table")
+    parser.add_argument("--tolerance", type=float, default=10.0, help="ps between a view's max and the table")
+    parser.add_argument("--min-tolerance", type=float, default=25.0,
+                        help="ps between a view's min, an early arrival, and the table's late arrival")
     args = parser.parse_args()
 
     try:
@@ -164,7 +196,7 @@ def main():
                 path = os.path.join(args.views, f"{level}_{suffix}.lib")
                 if not os.path.isfile(path):
                     raise CheckError(f"{path} is missing")
-                failures += check_view(path, level, args.top, tables, args.tolerance)
+                failures += check_view(path, level, args.top, tables, args.tolerance, args.min_tolerance)
     except (CheckError, OSError, ValueError) as error:
         say(f"FAIL, {error}")
         return 1
@@ -173,7 +205,8 @@ def main():
     if failures:
         say(f"FAIL, {len(failures)} findings")
         return 1
-    say(f"PASS, {len(args.level) * len(CORNERS)} views in order and within {args.tolerance:.0f} ps of flat timing")
+    say(f"PASS, {len(args.level) * len(CORNERS)} views in order and within {args.tolerance:.0f} ps (max) and "
+        f"{args.min_tolerance:.0f} ps (min) of flat timing")
     return 0
 
 

@@ -13,7 +13,7 @@ if [ ! -s "$views/$view" ]; then
   exit 1
 fi
 rm -rf "$out" && mkdir -p "$out"
-cp "$views"/*.lib "$out"/
+cp "$views"/*.lib "$views"/*_clock_ports.csv "$out"/
 
 # Swap the min and max rising figures of clk
 if ! "$python" - "$out/$view" <<'PYTHON'

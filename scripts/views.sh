@@ -58,22 +58,34 @@ for level in "${levels[@]}"; do
     if [ "$level" = "$top" ]; then
       source="$source, with ${partitions[*]/%/_$corner.lib} from the partitions' results"
     fi
-    add "$lib" "write_timing_model, flow/common/views.tcl (OpenROAD $openroad_version), session at $corner alone" "$source"
+    add "$lib" "write_timing_model, flow/common/views.tcl (OpenROAD $openroad_version), session at $corner alone; clock tree paths widened to memory and partition sinks by flow/common/views_clock.tcl" "$source"
+    ports=${level}_${suffix[$corner]}_clock_ports.csv
+    [ -s "$out/$ports" ] || fail "$ports was not written"
+    add "$ports" "flow/common/views_clock.tcl (OpenROAD $openroad_version), session at $corner alone" \
+      "$results_path/6_final.odb, 6_final.spef and 6_final.sdc"
   done
   sed -i "1i # Pescara-XTC $level abstract, $stamp" "$out/$level.lef"
   add "$level.lef" "write_abstract_lef -bloat_occupied_layers, flow/common/views.tcl (OpenROAD $openroad_version)" "$results_path/6_final.odb"
 done
 
 # Compare the partitions' models with the abstracts that the top's models rest on
+# The figures of the clock tree paths are left out: make views widens them to
+# the memories' clock pins, which the abstracts do not count.
+without_tree_figures() {
+  grep -Ev '^library|^  comment ' "$1" | awk '
+    /timing_type *: *"?(min|max)_clock_tree_path/ { tree = 1 }
+    /^[ \t]*timing *\(/ { tree = 0 }
+    !(tree && /values *\(/) { print }'
+}
 for level in "${partitions[@]}"; do
   for corner in "${corners[@]}"; do
     abstract=${results[$level]}/${level}_$corner.lib
     view=$out/${level}_${suffix[$corner]}.lib
-    if ! diff -q <(grep -Ev '^library|^  comment ' "$abstract") <(grep -Ev '^library|^  comment ' "$view") >/dev/null; then
+    if ! diff -q <(without_tree_figures "$abstract") <(without_tree_figures "$view") >/dev/null; then
       fail "$(basename "$view") differs from $(local_path "$abstract"), so the top's models rest on an older abstract"
     fi
   done
-  echo "views: $level models match the abstracts that the top's models were written with"
+  echo "views: $level models match the abstracts that the top's models were written with, clock tree figures aside"
 done
 
 # Assemble the GDS

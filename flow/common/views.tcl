@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_DIR)/common/timing_model.tcl
+source $::env(FLOW_DIR)/common/views_clock.tcl
 set level $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
@@ -51,6 +52,7 @@ set_propagated_clock [all_clocks]
 # The source latency is left to the chip, which times the block's clock port.
 set_clock_latency -source 0 [all_clocks]
 write_level_model $corner ${level}_$suffix $out/${level}_$suffix.lib
+views_memory_sinks $out/${level}_$suffix.lib
 puts "Views: wrote ${level}_$suffix.lib"
 
 # Write the abstract with the typical model
@@ -58,3 +60,6 @@ if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   puts "Views: wrote $level.lef"
 }
+
+# Last, since it puts the driving cells back: what they add to each clock port
+views_clock_drivers $out/${level}_${suffix}_clock_ports.csv
