@@ -250,6 +250,16 @@ picture: final-xtc_top
 	  openroad -exit -no_init -no_splash -threads 1 flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/picture/top_boxes.txt runs/layout_top.png
 
+# Endpoint slack of the ECO's top against release 1.0's, from the sign-off
+# runs of make signoff, for the release record
+ECO1_NAMES := response_rdata[8]$$ response_rdata[9]$$ response_rdata[20]$$ pass_done_flag
+ECO1_DETAILS := setup:func:SS hold:func:SS hold:func:FF
+.PHONY: eco1-timing
+eco1-timing:
+	$(PYTHON_EXE) scripts/compare_timing.py $(BUILD)/signoff/xtc_top $(BUILD)/signoff/xtc_top_eco1 --top 4 \
+	  $(foreach name,$(ECO1_NAMES),--name '$(name)') $(foreach detail,$(ECO1_DETAILS),--detail $(detail)) \
+	  >runs/release_1_1_timing.rst.new && mv runs/release_1_1_timing.rst.new runs/release_1_1_timing.rst
+
 # The window of the release 1.1 ECO on the routed top, its new cells against
 # release 1.0's top in a colour of their own
 .PHONY: picture-eco1
