@@ -41,3 +41,17 @@ xtc_top,setup_slack_ns,0.012961
 xtc_top,synth_cells,9568
 xtc_top,timed_endpoints,17120
 xtc_top,wire_length_um,240965
+xtc_top_eco1,bench_latency_cycles,8
+xtc_top_eco1,bench_samples_per_cycle,64
+xtc_top_eco1,cell_area_um2,2363.56
+xtc_top_eco1,core_area_um2,49985.1
+xtc_top_eco1,die_area_um2,50495
+xtc_top_eco1,excepted_endpoints,32
+xtc_top_eco1,exceptions,3
+xtc_top_eco1,hold_slack_ns,0.00723
+xtc_top_eco1,period_ns,0.941
+xtc_top_eco1,power_mw,121.334
+xtc_top_eco1,setup_slack_ns,0.012209
+xtc_top_eco1,synth_cells,9613
+xtc_top_eco1,timed_endpoints,17124
+xtc_top_eco1,wire_length_um,242929
