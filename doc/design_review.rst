@@ -2,9 +2,9 @@
 Design review
 =============
 
-The implementation plan was reviewed before any design work by reviewers who had
-only the requirements and the plan. They worked concrete cases through it and
-reported only the faults they could show, each with its failing case. Rows R1 to
+The implementation plan was reviewed before any design work, against the
+requirements and the plan alone. Concrete cases were worked through it, and
+only faults that a case could show were kept, each with its failing case. Rows R1 to
 R11 come from that review. The changes made while the design was specified were
 reviewed in the same way, and rows C1 to C6 come from that second review. Every
 row was fixed in the plan or in the design.
@@ -201,13 +201,15 @@ first placement's run record.
 Release 1.1
 -----------
 
-The plan of the late change for release 1.1 was reviewed in the same way, by a
-reviewer who had the requirements, the released project and the plan. The first
-version refused ``PERIOD`` writes during a pass. Rows E1 to E5 come from that
-review, and the change became the ``PASS_DONE`` flag and the new ID release.
-The bench runs and ``make eco-probe`` in the last column pass on the patched
-RTL. The ECO's sign-off checks and the release record named there have not run
-yet, so rows E2 to E4 are fixed in the plan and still to be shown.
+The plan of the late change for release 1.1 was reviewed in the same way,
+against the requirements, the released project and the plan. The first version
+refused ``PERIOD`` writes during a pass. Rows E1 to E5 come from that review,
+and the change became the ``PASS_DONE`` flag and the new ID release. Everything
+in the last column passes on release 1.1 (``runs/release_1_1.rst``): the bench
+runs and ``make eco-probe`` on the patched RTL, ``frozen`` and ``goals`` of the
+ECO's sign-off (SIGNOFF PASS in ``make signoff``), the rebuild of release 1.0,
+which matched the clean run at every level, and the release's ``make
+signoff``, ``--release`` and DRC draws.
 
 .. list-table::
    :header-rows: 1

@@ -236,8 +236,185 @@ The goals were set from the trial's figures (commit c55ddd1) before any
 recorded sign-off run of the ECO. The sign-off of release 1.0's rebuilt top,
 run without ``--record`` at commit 7f6eb89, gave SIGNOFF PASS (30 checks) with
 setup +12.961 ps, hold +7.721 ps, 240,960 um of wire and 121.33 mW, the clean
-run's figures; its DRC took 4,362 s. ``make signoff`` with the ECO, ``--release``,
-the DRC draws and the views of release 1.1 have not run.
+run's figures; its DRC took 4,362 s.
+
+The release run
+===============
+
+``make signoff``, ``--release`` and the DRC draws ran at commit a7b58d9, which
+changes no stage input or sign-off configuration against c55ddd1 (only this
+record and the README), in the build folder of the rebuild. The views ran at
+a later commit (below), which changes only the view writer's own step and the
+Liberty check. ``make stages`` listed every stage of both
+releases as up to date before it began, so ``make signoff`` ran no flow stage.
+The runs shared the machine's 15 cores: ``make signoff`` (two levels at a time
+on four threads each), the two DRC draws of the ECO's top beside it on three
+threads each, then ``make -j2 release`` on four threads a run, and the
+demonstration of the stage hashes in a clone of its own (below) on three.
+
+.. list-table:: ``make signoff`` at a7b58d9
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - ``xtc_slice``
+     - SIGNOFF PASS, 28 checks: setup +21.2 ps, hold +10.1 ps, 18.97 mW
+   * - ``xtc_estimator``
+     - SIGNOFF PASS, 28 checks: setup +36.4 ps, hold +16.9 ps, 27.42 mW
+   * - ``xtc_top`` (release 1.0)
+     - SIGNOFF PASS, 29 checks: setup +12.961 ps on ``scan_out[26]``, hold
+       +7.721 ps at FF, 240,965 um of wire, 121.33 mW
+   * - ``xtc_top_eco1`` (release 1.1)
+     - SIGNOFF PASS, 30 checks (``frozen`` and the ECO's goals among them):
+       setup +12.209 ps on ``scan_out[26]``, hold +7.230 ps at FF, 242,929 um
+       of wire, 121.33 mW; the DRC's draw took 4,823 s
+   * - release 1.0 scripts
+     - the clean run's figures again: scan shift: 42 chains, 11,858 flops, longest 344, pass; four-state: 11
+       checks pass; flat timing passes in ``func`` and ``shift`` at SS and FF
+       (setup +3.3 ps at SS, hold +5.1 ps at FF); targets: 26 pass,
+       insertion 457.5 ps and skew 78.3 ps at SS, hold buffers 6.03%
+   * - release 1.1 scripts
+     - scan shift: 42 chains, 11,859 flops, longest 345 (chain 8), pass;
+       four-state: 11 checks pass; flat timing passes in ``func`` and
+       ``shift`` at SS and FF (setup +5.8 ps at SS, hold +11.9 ps at SS and
+       +5.0 ps at FF); targets: 26 pass, insertion 457.3 ps and skew 78.5 ps
+       at SS (294.7 and 65.9 ps at FF), hold buffers 6.03% of the design
+       (14.18% of the top's own cells), 136,299 placed cells
+   * - ``make eco-model``, ``make eco-probe``
+     - the patched model's self-test passes (98 checks) and regenerates the
+       13 case files equal to ``tests/cases``; ``make eco-probe`` passes, 63
+       pass ends, 4 of them with a ``PASS_DONE`` clear in the same cycle
+
+``runs/signoff.csv`` after the run differs from the committed one only by the
+new rows of ``xtc_top_eco1``: the three release 1.0 levels recorded the
+figures of the clean run again.
+
+.. list-table:: The ECO's top against release 1.0's, from the two sign-off runs above
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 ``xtc_top``
+     - Release 1.1 ``xtc_top_eco1``
+   * - placed cells of the top
+     - 16,412
+     - 16,518 (118 added, 12 removed)
+   * - cells resized, cells moved
+     -
+     - 0, 0
+   * - nets rerouted
+     -
+     - 267 (goal at most 295)
+   * - cell area (um2)
+     - 2,354.93
+     - 2,363.56
+   * - registers, synthesized cells
+     - 3,186, 9,568
+     - 3,187, 9,613
+   * - wire length (um), vias
+     - 240,965, 161,329
+     - 242,929, 163,140
+   * - setup at SS, worst path
+     - +12.961 ps, ``u_slice2/scan_out[4]`` to ``scan_out[26]``
+     - +12.209 ps, the same path
+   * - hold at FF, worst path
+     - +7.721 ps, ``scan_in[6]`` to ``u_input_stage/next_word[406]`` SI
+     - +7.230 ps, ``u_register_file/pass_done_flag`` to
+       ``u_register_file/response_rdata[16]`` SI (the new chain link)
+   * - hold at SS, worst path
+     - +16.3 ps, ``u_pass_through/u_p2/data_out[375]`` to ``[374]`` SI
+     - +11.9 ps, ``u_register_file/response_rdata[26]`` to
+       ``u_axi_slave/s_axi_rdata[26]`` D
+   * - power (TT, workload)
+     - 121.326 mW
+     - 121.334 mW
+   * - IR drop (VDD)
+     - 2.1096%
+     - 2.1099%
+   * - mutants, coverage
+     - 26 of 30 (control 19 of 20), lines 98.97%
+     - 26 of 30 (control 19 of 20), lines 98.97%
+
+The worst paths before and after, and every endpoint of the changed
+registers, are set side by side in ``runs/release_1_1_timing.rst``, which
+``make eco1-timing`` writes from the two sign-off runs. Three changes stand
+out there:
+
+* The new flop drives its chain successor's SI pin
+  (``response_rdata[16]``) directly, so that pin's hold at FF fell from
+  +51.2 ps to +7.2 ps. It is the design's worst hold now, 0.5 ps under
+  release 1.0's worst.
+* ``s_axi_rdata[26]``'s D pin lost 6.6 ps of hold at SS (+18.5 to +11.9 ps),
+  and ``scan_out[26]``, the worst setup path of both releases, lost 0.8 ps.
+  The first data net of each path has the same wiring in both databases (the
+  ``frozen`` check's ``start.def`` and ``final.def``); the rest of the two
+  paths was not compared. The two DEFs show 140 existing nets with new
+  wiring, and 12 of them are clock nets: the roots ``clk``,
+  ``axi_clk`` and ``clk_regs``, ``clknet_0_clk``, ``clknet_0_axi_clk``,
+  ``clknet_0_clk_regs``, ``clknet_1_0_0_clk_regs``,
+  ``clknet_1_1_0_clk_regs``, ``delaynet_0_clk`` and the leaves 6, 7 and 79 of
+  ``clk_regs``. The mean arrival of ``axi_clk`` at SS moved from 396.3 to
+  401.7 ps, so its registers capture 5.4 ps later, which takes hold from
+  paths that end on them. The clock tree's cells and sinks are unchanged,
+  which is what ``[frozen]`` ``clock_tree`` compares; its wires are not
+  held. This is listed as a weakness of the ECO stage.
+
+The changed registers gained setup (``response_rdata[8]`` +93.6 ps,
+``[9]`` +60.9 ps, ``[20]`` +102.2 ps at SS), as the stage's own timing had
+shown, because their new cones are placed beside them.
+
+The new flop is in chain 8 of the top, after ``response_rdata[17]`` and before
+``response_rdata[16]``. Scan shift passes through all 42 chains in both
+releases: 11,858 flops in 1.0 and 11,859 in 1.1, chain 8 with 344 and 345.
+
+``runs/layout_top_eco1.png`` (``make picture-eco1``) shows an 80 by 40 um
+window of the routed ECO top around the median of the new cells, which are
+drawn in magenta over release 1.0's cells in green. 95 of the 118 lie in the
+window; the other 23 are input buffers beside far cone sources and repair
+buffers along their nets.
+
+.. image:: layout_top_eco1.png
+   :width: 600
+
+.. list-table:: Release bars and DRC draws
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/xtc_slice.toml --release``
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/xtc_estimator.toml --release``
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/xtc_top.toml --release``
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/xtc_top_eco1.toml --release``
+     - SIGNOFF PASS, 31 checks
+   * - ``xtc_top_eco1`` DRC, ``--seed 2`` and ``--seed 3``
+     - PASS, 109 of 544 windows each (5,502 s and 5,246 s on three threads)
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make views`` (release 1.0, ``build/views/1.0``), at 46b9a18
+     - 57 files in the manifest; check-gds 11 passed; check-liberty PASS,
+       9 views in order, the worst figures against the table ``clk`` min
+       -19.9 ps and ``axi_clk`` min -9.8 ps at SS (top), the slices' min
+       -5.8 ps at SS
+   * - ``make views RELEASE=1.1`` (``build/views/1.1``), at 46b9a18
+     - 57 files in the manifest; check-gds 11 passed; check-liberty PASS,
+       9 views in order, the worst ``clk`` min -20.0 ps and ``axi_clk`` min
+       -10.0 ps at SS (top)
+   * - ``make check-liberty-fails`` and ``RELEASE=1.1``
+     - PASS: the check fails each release's SS top view with its two ``clk``
+       figures swapped
+   * - the first ``make views`` of each release, at a7b58d9
+     - views and check-gds as above; check-liberty FAIL, 12 findings each
+       (below, under the corrections)
 
 Corrections of the 1.0 hand-off
 ===============================
@@ -263,8 +440,38 @@ below) every figure already was the whole latency and was left as written. On
 a placed top with those models, the two maximum clock tree paths of ``clk``
 took the partitions' delay (rising 4,800.8 to 4,998.7 ps on a top without a
 tree), and ``axi_clk`` was left as written. ``scripts/check_liberty.py`` (in
-``make views``) and ``make check-liberty-fails`` were written, but have not yet
-run on the views of a release, which need the rebuild.
+``make views``) and ``make check-liberty-fails`` were written then.
+
+The first ``make views`` of each release (at a7b58d9, after ``make signoff``)
+wrote every view, and ``make check-gds`` passed (11 checks each). Every view's
+figures were in order, and ``make check-liberty-fails`` failed the swapped view
+as it should. ``make check-liberty`` failed both releases with the same 12
+findings, and they had two causes:
+
+* The slices' minimum was 23.5 ps above the table at SS and FF. The timer's
+  clock latency, from which the model takes its clock tree paths, counts
+  register clock pins only. A memory's write clock pin (``wclk``) is not one,
+  yet it is a slice's earliest sink: 100.9 ps at SS, against 130.3 ps at the
+  first flop. The slice's model thus understated how early its clock
+  arrives.
+* The top's ``clk`` was 55.9 ps (min) and 67.8 ps (max) below the table at
+  SS, 7.7 and 23.2 ps at FF, and ``axi_clk`` 16.8 ps at SS. The model is
+  written without the driving cell of the constraints on the clock ports, as
+  the chip times its own driver there. Flat timing counts that cell (a BUFx2
+  with a 0 ps input transition), which adds 58.7 to 65.9 ps at SS.
+
+The view writer now widens each clock tree path to the memories' clock pins
+and, at the top, to each partition's sinks: the arrival at its clock pin plus
+the partition view's own paths. This is ``flow/common/views_clock.tcl``, which
+only ``make views`` reads. It also writes ``LEVEL_CORNER_clock_ports.csv``,
+with each clock port's latency without and with the driving cell.
+``make check-liberty`` takes the driving cell's share out of the table at the
+top. It allows 10 ps on the maximum, where both figures are late arrivals, and
+25 ps on the minimum, where the model gives an early arrival and the table a
+late one. The integration guide states both. The partition check in
+``scripts/views.sh`` now leaves the clock tree figures out of its comparison
+of each partition's view with the abstract that the top's model was written
+with. ``make stages`` listed all 31 stages as up to date with these changes.
 
 Stage hashes
 ------------
@@ -292,7 +499,20 @@ of the rebuild's ``xtc_slice`` folder:
 * ``make signoff-xtc_slice SIGNOFF_JOBS=3`` then found every flow stage up to
   date and ran the slice's sign-off on three threads: SIGNOFF PASS.
 
-The whole ``make signoff SIGNOFF_JOBS=3`` waits for the rebuild of the top.
+The whole ``make signoff SIGNOFF_JOBS=3`` then ran in the same clone, at
+a7b58d9, on a copy of the release's build folder (every stage's results and
+stamps; no sign-off run, simulation or view), beside the release run:
+
+* ``make stages SIGNOFF_JOBS=3`` listed all 31 stages of both releases as up
+  to date.
+* ``make signoff SIGNOFF_JOBS=3`` (started 16:50) checked every stage of both
+  releases as up to date, ran no flow stage, and signed off every level on
+  three threads: SIGNOFF PASS at ``xtc_slice`` (27 checks),
+  ``xtc_estimator`` (27), ``xtc_top`` (28) and ``xtc_top_eco1`` (29). The
+  ``lock`` check is not applicable in that clone, which has no copy of the
+  locked limits beside it; in the release's checkout it ran and passed.
+* The project's scripts of both releases were still running when this record
+  was written; their result is added when they end.
 
 Planned size
 ------------
@@ -384,6 +604,13 @@ shared the cores. The rebuild began at 01:30 and reached the top's routing at
    * - ``make views`` and ``make views RELEASE=1.1``
      - 8 min
      - 30 min
+
+The release run itself took, on this machine: ``make signoff`` 3 h 5 min
+(15:17 to 18:22; the two tops' sign-off runs about 1 h 55 min side by side,
+the scripts of both releases 1 h 4 min); the two DRC draws of the ECO's top
+1 h 31 min and 1 h 27 min on three threads each, beside it; ``make -j2
+release`` 1 h 54 min (17:18 to 19:12); and each release's ``make views``
+about 15 minutes.
 
 The whole release run does not fit in one working session, so it is split at
 stage boundaries. The build folder of the rebuild is the release's, every

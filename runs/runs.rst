@@ -353,6 +353,27 @@ typical-only view and are estimates.
      - 0 (1 draw of 36 of 112 windows)
      - 3,987.2
      - release_1_1
+   * - release run, top of 1.0
+     - ``xtc_top``
+     - rebuilt GDS, sign-off and release (SIGNOFF PASS)
+     - +13.0
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0 (1 draw of 109 of 544 windows)
+     - 2,354.9
+     - release_1_1
+   * - release 1.1, ECO top
+     - ``xtc_top_eco1``
+     - ECO on release 1.0's routed top (118 cells added, 12 removed, 267 nets
+       rerouted), sign-off and release (SIGNOFF PASS)
+     - +12.2
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0 (3 draws of 109 of 544 windows)
+     - 2,363.6
+     - release_1_1
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and

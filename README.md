@@ -73,72 +73,95 @@ The RTL is frozen at commit 1bf78f5.
 - The estimator's ECO route came out different from the sixth pass's from an
   identical routed database and identical repairs (setup +36.4 ps against
   +43.4 ps). The cause was not found.
-- Release 1.0's Liberty view of `xtc_top` gives its `clk` pin a minimum clock
-  tree delay above the maximum (301.8 and 220.7 ps at SS), because the model
-  writer leaves the delay inside the partitions out of the path it picks. The
-  views are now written with the whole latency (release 1.1 below), but the
-  views of a whole release have not yet been built and checked with it.
+- Release 1.0's hand-off views (commit 3870ddf) give the top's `clk` pin a
+  minimum clock tree delay above the maximum (301.8 and 220.7 ps at SS). The
+  slices' minimum leaves out the memories' write clocks there, 23.5 ps too
+  late. Views rebuilt from release 1.0's databases at a later commit
+  (`make views`) are correct and pass `make check-liberty`. The views handed
+  off as 1.0 were not changed.
 - Two of the slice's 30 drawn mutants survive its own bench: a stuck test
   enable on a memory write gate and a stuck condition on the update register's
   reload. Each changes only an idle memory's pins, which its ports cannot
   observe.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 adds `STATUS[20]` `PASS_DONE` and ID release 0x02 to the register
-file of `xtc_top`, as a functional ECO on release 1.0's routed top, and carries
-three corrections of the 1.0 hand-off. `runs/release_1_1.rst` records it.
+Release 1.1 is commit 46b9a18 (tag v1.1). `make signoff`, `signoff run
+--release` on all four configurations and the ECO top's two more DRC draws ran
+at a7b58d9. The commits between change no stage input, no sign-off
+configuration and none of the project's sign-off scripts. They touch only the
+view writer's own step, the Liberty check, two record generators (the Makefile
+gains their two targets) and the records. `make
+views` of both releases ran at 46b9a18. It adds `STATUS[20]` `PASS_DONE`
+(sticky, set when a pass ends, cleared by writing 1 with the byte-2 strobe, set
+winning over a clear) and ID release 0x02 to the register file of `xtc_top`,
+made as a functional ECO on release 1.0's routed top, and carries three
+corrections of the 1.0 hand-off. The partitions are release 1.0's databases,
+unchanged. `runs/release_1_1.rst` records it, and
+`runs/release_1_1_timing.rst` sets the two tops' endpoint slack side by side.
 
-What has landed:
+- The change is a set of patches in `eco/` to release 1.0's `rtl/`, `tb/` and
+  `model/`, applied by `make eco-sources` to a copy under `build/eco1`. The
+  interface specification marks the new field and ID as release 1.1's.
+- The ECO is a scripted stage (`make eco1`) on release 1.0's routed top, as the
+  clock stage left it. It synthesizes the patched RTL and copies the changed
+  registers' cones and the new flop in. It then removes the dead gates, places
+  the new cells beside the register file with every other cell locked, and
+  stitches the flop into chain 8. Only the changed nets are routed, and the
+  repair uses new buffers only.
+- Corrections: each Liberty view's clock tree delays are the whole latency,
+  in order, and within 10 ps (max) and 25 ps (min) of flat timing's clock
+  table, as the integration guide states (`make check-liberty`). A make variable that no stage reads, such as
+  `SIGNOFF_JOBS`, reruns no stage. The plan's size table gives the measured
+  cells.
 
-- The change, as patches in `eco/` to release 1.0's `rtl/`, `tb/` and `model/`,
-  which `make eco-sources` applies to a copy in `build/eco1`, and the new rows
-  of the interface specification. The release 1.1 bench passes on the patched
-  RTL (11 runs, `pass_done` among them), catches 26 of 30 mutants and covers
-  98.97% of lines. `make eco-probe` holds the cycle in which a clear meets the
-  set, which the sign-off bench cannot reach.
-- The ECO stage (`make eco1`, the top's `eco1` variant): synthesis of the
-  patched RTL, then a script on a copy of release 1.0's routed top that copies
-  the changed registers' cones in, removes the dead gates, places the new
-  cells beside the register file with every other cell locked, stitches the
-  new flop into its neighbour's chain, routes the changed nets and repairs
-  with new buffers only. Its sign-off configuration
-  (`signoff/xtc_top_eco1.toml`) shares release 1.0's settings and has a
-  `[frozen]` table. `make signoff` signs it off as a level of its own and runs
-  the project's scripts for each release; `make views RELEASE=1.1` writes its
-  views to a folder of their own.
-- Each stage's hash takes only the settings that ORFS gives its stage and those
-  that the project and the platform set, so a variable such as `SIGNOFF_JOBS`
-  no longer reruns the flow (`make stages` lists what a build would run).
-- The timing models carry the whole clock tree latency, and `make
-  check-liberty` holds each view to the order of its figures and to flat
-  timing's clock table.
-- The plan's size table gives the measured cells of each level with the
-  reasons for the differences.
+| figure | release 1.0 `xtc_top` | release 1.1 `xtc_top_eco1` |
+|---|---|---|
+| sign-off (`make signoff` at a7b58d9) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, `[frozen]` and ECO goals included |
+| `signoff run --release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| placed cells of the top | 16,412 | 16,518: 118 added (goal at most 125), 12 removed (at most 12), 0 resized, 0 moved |
+| nets rerouted | | 267 (goal at most 295) |
+| setup at SS | +12.961 ps (`scan_out[26]`) | +12.209 ps (same path) |
+| hold at FF | +7.721 ps | +7.230 ps (the new flop to its chain successor) |
+| wire length | 240,965 um | 242,929 um |
+| power (TT, workload) | 121.33 mW | 121.33 mW |
+| scan | 42 chains, 11,858 flops | 42 chains, 11,859 flops (chain 8: 344 to 345) |
+| flat timing (SS setup / FF hold) | +3.3 / +5.1 ps | +5.8 / +5.0 ps |
+| clock insertion / skew at SS | 457.5 / 78.3 ps | 457.3 / 78.5 ps |
+| DRC, 109 of 544 windows a draw | 3 draws pass (clean run) | 3 draws pass: the sign-off run's, `--seed 2`, `--seed 3` |
 
-What is open: release 1.0 has been rebuilt from an empty folder with these
-corrections. Both partitions signed off with the clean run's figures exactly,
-and a sign-off of the rebuilt top without `--record` (commit 7f6eb89) gave
-SIGNOFF PASS with the clean run's slack, wire length and power. The ECO ran on
-the rebuilt top, in the build and as a trial in a scratch copy, with the same
-database both times: 118 cells added, 12 removed, none resized or moved, 267
-nets rerouted, no timing miss at flow level, the new flop in chain 8. Its goals
-and `except` entries are set from that trial (commit c55ddd1). `make signoff`
-with the ECO, `--release`, the DRC draws and the views of release 1.1 (with
-the Liberty check) have not run, so release 1.1 is not marked. Known
-weaknesses of the change so far:
+`make views RELEASE=1.1` and `make views` (release 1.0) wrote each release's
+hand-off views to `build/views/1.1` and `build/views/1.0`, each with its own
+clock tables. For both, `make check-gds` passed (11 checks), and `make
+check-liberty` passed: every view's clock tree delays are in order and within
+10 ps (max) and 25 ps (min) of flat timing's clock table. The same views from
+a7b58d9 had failed that check 12 times, for two reasons. Their clock tree
+paths left out the memories' write clocks. The check also compared the top's
+paths with a table that counts the driving cell on the top's clock ports. The
+view writer now counts the memory clock pins, and the check takes the driving
+cell's share out of the table; see `runs/release_1_1.rst`.
 
+Weaknesses of release 1.1:
+
+- The ECO's detailed routing moved the wires of 12 clock nets, the roots of
+  `clk` and `axi_clk` among them, though no clock cell changed. `axi_clk`
+  arrives 5.4 ps later at SS, and one register file to AXI path lost 6.6 ps
+  of hold at SS (+11.9 ps left). The stage does not hold wires that it did not
+  change.
+- The Liberty check allows 25 ps on the minimum clock tree delay. The view
+  gives an early arrival, and flat timing's table only late ones. The top's
+  `clk` minimum is 20.0 ps under the table at SS. An error in a minimum smaller
+  than that would pass.
+- `flow/common/views_clock.tcl` repeats the Liberty reading of the timing model
+  procedures, which the partitions' abstract stage reads. Merging them would
+  rerun release 1.0's stages.
 - A clear in the very cycle in which a pass ends (set wins) is judged only by
   `make eco-probe`. The sign-off bench cannot reach inside the design, and
   none of the 30 drawn mutants fell in the `PASS_DONE` logic.
-- Buffering a far cone input beside its source lightens the source's net: on
-  the scratch top one start endpoint's fast hold fell by 3.7 ps. On release
-  1.0's top no endpoint missed, but the effect is timed only by the sign-off
-  run that is still to come.
-- Three detailed routers of the top at once ran the machine out of memory
-  (about 16 GB each); run at most two side by side.
 - Each routing pass of the ECO is a detailed-route pass over the whole top
-  (about 50 minutes on four threads here), however small the change.
+  (about 36 minutes on eight threads here), however small the change. Three
+  detailed routers of the top at once ran the machine out of memory (about
+  16 GB each), so run at most two side by side.
 
 ## Release 1.0
 
@@ -204,6 +227,8 @@ stage, what a build would run.
 | `make targets` | the targets that the sign-off command does not measure, and the placed cell counts |
 | `RELEASE=1.1` | makes `scan-shift`, `four-state`, `flat-timing`, `targets` and `views` read release 1.1's top |
 | `make picture` | the layout picture in `runs/` |
+| `make picture-eco1` | `runs/layout_top_eco1.png`: the window of the release 1.1 ECO, its new cells against release 1.0's top |
+| `make eco1-timing` | `runs/release_1_1_timing.rst`: endpoint slack of the ECO's top against release 1.0's, from the sign-off runs of `make signoff` |
 
 Each of the project's scripts has a `-fails` target that runs it on bad inputs
 and expects it to fail.
