@@ -86,7 +86,7 @@ The RTL is frozen at commit 1bf78f5.
 
 ## Release 1.1
 
-Release 1.1 is commit 46b9a18 (tag v1.1). `make signoff`, `signoff run
+Release 1.1 is commit 46b9a18. `make signoff`, `signoff run
 --release` on all four configurations and the ECO top's two more DRC draws ran
 at a7b58d9. The commits between change no stage input, no sign-off
 configuration and none of the project's sign-off scripts. They touch only the
