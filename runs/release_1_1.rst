@@ -511,8 +511,17 @@ stamps; no sign-off run, simulation or view), beside the release run:
   ``xtc_estimator`` (27), ``xtc_top`` (28) and ``xtc_top_eco1`` (29). The
   ``lock`` check is not applicable in that clone, which has no copy of the
   locked limits beside it; in the release's checkout it ran and passed.
-* The project's scripts of both releases were still running when this record
-  was written; their result is added when they end.
+* The project's scripts of both releases then passed as in the release's
+  run (scan shift, four-state, flat timing and targets of each release,
+  ``make eco-model`` and ``make eco-probe``). The whole run took 3 h 31 min
+  (16:50 to 20:21) beside the release run.
+* Afterwards no file under the clone's build folder was newer than the run's
+  start, except the settings that each stage check writes out (``vars.tcl``,
+  ``vars.sh``, ``vars.gdb``) and the lock files. The sign-off runs,
+  simulations and flat timing have folders of their own and were left out of
+  this comparison. ``make stages SIGNOFF_JOBS=3`` again listed every stage as
+  up to date, and the clone's ``runs/signoff.csv``, which the four
+  ``--record`` runs wrote, equals the one committed from the release's run.
 
 Planned size
 ------------
