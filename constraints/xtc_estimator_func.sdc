@@ -33,18 +33,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Scale the early launch of the top by corner
-# The top may launch 50 ps before the mean arrival at the slow corner, scaled by the clock buffers' delay against the
-# slow corner's (0.67 typical, 0.49 fast, rounded up), plus 6 ps that flat timing loses against this level's own run.
-set role slow
-if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set role $::env(SIGNOFF_ROLE)
-}
-set scale [dict get {slow 1.0 typical 0.7 fast 0.5} $role]
+# Budget the early launch of the top
+# The top may launch 50 ps before the mean arrival, plus 6 ps that flat timing loses against this level's own run.
+# The built clock tree does not shrink that window at the fast corner, so the budget is the same at every corner.
 set input_max 300
-set input_min [expr {-(50 * $scale + 6)}]
+set input_min -56
 set output_max 300
-set output_min [expr {-(50 * $scale + 6)}]
+set output_min -56
 
 # Time the monitor capture on the west edge
 set monitor_in [get_ports {mon_data* mon_phase* mon_valid}]

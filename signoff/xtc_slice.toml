@@ -18,12 +18,12 @@ sdc = ["constraints/xtc_slice_shift.sdc"]
 corners = ["SS", "TT", "FF"]
 
 # Port budgets, counted from the mean clock arrival of this level's registers
-# The top launches from registers beside the edge and captures in them. The minimum allows the top to launch 25 ps
-# early at the fast corner and 6 ps of flat timing; the SDC takes 50 ps at the slow corner.
+# The top launches from registers beside the edge and captures in them. The minimum allows the top to launch 50 ps
+# early and 6 ps of flat timing, at every corner, as the SDC does.
 [[timing.port]]
 name = "*"
-input_ns = [-0.031, 0.300]
-output_ns = [-0.031, 0.300]
+input_ns = [-0.056, 0.300]
+output_ns = [-0.056, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -31,8 +31,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.031, 3.3]
-output_ns = [-0.031, 3.3]
+input_ns = [-0.056, 3.3]
+output_ns = [-0.056, 3.3]
 
 # Pattern memories, with the project's own model
 [[macro]]
