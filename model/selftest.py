@@ -230,7 +230,7 @@ def monitor_cycles(window, length, sweeps, values, skip=None, reopen=None, low_b
     return cycles
 
 
-def run_pass(top, op, window, frames, mon, words=None, limit=20000, frame_every=None, lead=8):
+def run_pass(top, op, window, frames, mon, words=None, limit=20000, frame_every=None, lead=8, trace=None, before=None):
     """Traffic for lead cycles, then the PASS write, then the monitor cycles four cycles later."""
     mon = [(0, 0, 0)] * (lead + 4) + list(mon)
     ops = []
@@ -249,8 +249,12 @@ def run_pass(top, op, window, frames, mon, words=None, limit=20000, frame_every=
             frame = 0
         if frame_every is not None:
             frame = int(cycle % frame_every == 0)
+        if before is not None:
+            before(cycle)
         done_before = top.pat_done()
         top.step(data, 1, frame, m)
+        if trace is not None:
+            trace.append(top.regs.read(xm.ADDR_STATUS)[0])
         done_after = top.pat_done()
         for bit in range(8):
             if (done_before ^ done_after) >> bit & 1:
@@ -285,7 +289,7 @@ def test_estimator():
     check(len(ops) == len(expected) and all(a[:3] == b[:3] and np.array_equal(a[3], b[3])
                                             for a, b in zip(ops, expected)), 'adds equal the functional model')
     check(worst == 1, 'never more than one add outstanding per macro')
-    check(not top.regs.pass_busy and top.regs.sticky == 0, 'pass ends without status bits (%d cycles)' % cycles)
+    check(not top.regs.pass_busy and top.regs.sticky == 0x10, 'pass ends with PASS_DONE alone (%d cycles)' % cycles)
     after = np.array([sl.port.memory for sl in top.slices])
     for s, m, addr, deltas in expected:
         before[s, m, addr] = xm.sat8(before[s, m, addr] + deltas)
@@ -303,8 +307,8 @@ def test_estimator():
                              low_bits=low_bits)
         ops, _, _ = run_pass(top, 0, window, 2, mon)
         after = np.array([sl.port.memory for sl in top.slices])
-        check(len(ops) == 0 and top.regs.sticky == 0x8 and not top.regs.pass_busy, '%s ends the pass with SWEEP_ERROR'
-              % what)
+        check(len(ops) == 0 and top.regs.sticky == 0x18 and not top.regs.pass_busy,
+              '%s ends the pass with SWEEP_ERROR and PASS_DONE' % what)
         check(np.array_equal(before, after), '%s changes no pattern word' % what)
 
     section('an opening cycle that is not taken leaves the sweep for the next one')
@@ -316,7 +320,7 @@ def test_estimator():
     top.regs.pat_step = 0x80
     ops, _, _ = run_pass(top, 0, window, 1, mon)
     expected = xm.pattern_pass_adds(table[0] + table[2], 1, 0x80, window, length)
-    check(top.regs.sticky == 0 and len(ops) == len(expected)
+    check(top.regs.sticky == 0x10 and len(ops) == len(expected)
           and all(np.array_equal(a[3], b[3]) for a, b in zip(ops, expected)),
           'sweeps 0 and 2 are averaged and no error is flagged')
 
@@ -325,8 +329,8 @@ def test_estimator():
     idle(top, 4)
     mon = monitor_cycles(124, 4, 1, lambda s, o: [50, 50, 50, 50])
     ops, _, cycles = run_pass(top, 0, 124, 0, mon, frame_every=100)
-    check(top.regs.sticky == 0x4 | 0x1 and not top.regs.pass_busy and len(ops) == 32,
-          'PAT_TIMEOUT_DROP and FRAME_MISALIGN set, 32 adds, pass ends (%d cycles, sticky %x)'
+    check(top.regs.sticky == 0x10 | 0x4 | 0x1 and not top.regs.pass_busy and len(ops) == 32,
+          'PAT_TIMEOUT_DROP, FRAME_MISALIGN and PASS_DONE set, 32 adds, pass ends (%d cycles, sticky %x)'
           % (cycles, top.regs.sticky))
     check(all(np.all(sl.port.memory == 0) for sl in top.slices), 'dropped adds change nothing')
 
@@ -375,7 +379,7 @@ def test_registers():
     section('register map, strobes and refusals')
     regs = xm.RegisterFile(KERNELS)
     reads = {a: regs.read(a)[0] for a in (0x0, 0x4, 0x8, 0xC, 0x10, 0x14, 0x18, 0x20, 0x24, 0x30, 0x34, 0x38)}
-    check(reads == {0x0: 0x58540100 + KERNELS, 0x4: 0x7F, 0x8: 0, 0xC: 0x40, 0x10: 0x40, 0x14: 0x10, 0x18: 0,
+    check(reads == {0x0: 0x58540200 + KERNELS, 0x4: 0x7F, 0x8: 0, 0xC: 0x40, 0x10: 0x40, 0x14: 0x10, 0x18: 0,
                     0x20: 0, 0x24: 0, 0x30: 0, 0x34: 0, 0x38: 0}, 'reset values')
     check(regs.read(0x1C) == (0, xm.SLVERR) and regs.write(0x3C, 5) == xm.SLVERR, 'unmapped addresses get SLVERR')
     check(all(regs.read(a) == (0, xm.SLVERR) for a in (0x1, 0x5, 0xB, 0x1A, 0x3B)),
@@ -388,8 +392,8 @@ def test_registers():
     check(regs.read(xm.ADDR_PAT_DATA_LO)[0] == 0x00220044, 'wstrb selects bytes')
     regs.write(xm.ADDR_COEF_A, 0xFFFFFFFF)
     check(regs.read(xm.ADDR_COEF_A)[0] == (1 << (8 * KERNELS)) - 1, 'unused coefficient bits read 0')
-    regs.sticky = 0xF
-    regs.write(xm.ADDR_STATUS, 0x00050000)
+    regs.sticky = 0x1F
+    regs.write(xm.ADDR_STATUS, 0x00150000)
     check(regs.read(xm.ADDR_STATUS)[0] == 0x000A0000, 'STATUS bits clear on a written 1')
     check(regs.write(xm.ADDR_PASS, 0x7F) == xm.OKAY and regs.pass_busy, 'PASS accepted at WINDOW = PERIOD_LAST')
     check(regs.write(xm.ADDR_PASS, 0x0) == xm.SLVERR, 'PASS refused while busy')
@@ -421,6 +425,84 @@ def test_registers():
     check(top.regs.write(xm.ADDR_PASS, 0x0) == xm.OKAY, 'PASS accepted after the clear')
     idle(top, 4)
     check(top.regs.read(xm.ADDR_STATUS)[0] & 0x3 == 0x3, 'PASS_BUSY and ESTIMATOR_BUSY during the pass')
+
+
+# Pass completion flag
+
+PASS_DONE = 0x0010_0000
+
+
+def short_pass(top, op=0, trace=None, before=None):
+    top.regs.period = 7
+    idle(top, 4)
+    mon = monitor_cycles(0, 8, 1, lambda s, o: [5, -5, 5, -5])
+    return run_pass(top, op, 0, 0, mon, trace=trace, before=before)
+
+
+def test_pass_done():
+    section('PASS_DONE sets in the cycle PASS_BUSY clears, for both kinds of pass')
+    for op in (0, 1):
+        top = fresh_top()
+        trace = []
+        short_pass(top, op, trace)
+        started = [i for i, status in enumerate(trace) if status & 1]
+        ended = [i for i, status in enumerate(trace) if i > started[0] and not status & 1]
+        check(started and ended, 'op %d: the pass starts and ends' % op)
+        gaps = [i for i in range(started[0], len(trace)) if not trace[i] & (1 | PASS_DONE)]
+        both = [i for i in range(len(trace)) if trace[i] & 1 and trace[i] & PASS_DONE]
+        check(not gaps and not both and trace[ended[0]] & PASS_DONE,
+              'op %d: no cycle with both clear or both set from the PASS write on (pass ends after %d cycles)'
+              % (op, ended[0]))
+
+    section('PASS_DONE clears on a written 1 with the strobe of byte 2')
+    top = fresh_top()
+    short_pass(top)
+    top.regs.write(xm.ADDR_STATUS, PASS_DONE, 0xB)
+    check(top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE, 'kept without the strobe of byte 2')
+    top.regs.write(xm.ADDR_STATUS, 0, 0xF)
+    check(top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE, 'kept by a written 0')
+    top.regs.write(xm.ADDR_STATUS, PASS_DONE, 0x4)
+    check(not top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE, 'cleared by a written 1 with wstrb 0100')
+
+    section('a clear in the cycle the pass ends loses to the set')
+    top = fresh_top()
+    trace = []
+    short_pass(top, trace=trace)
+    end = next(i for i in range(len(trace) - 1, 0, -1) if trace[i - 1] & 1 and not trace[i] & 1)
+    top = fresh_top()
+    trace = []
+    short_pass(top, trace=trace,
+               before=lambda cycle: top.regs.write(xm.ADDR_STATUS, PASS_DONE, 0x4) if cycle in (end - 1, end) else None)
+    check(not trace[end - 1] & PASS_DONE and trace[end] & PASS_DONE and not trace[end] & 1,
+          'PASS_DONE set at the end of the pass (cycle %d) despite clears in that cycle and the one before' % end)
+
+    section('a refused PASS write leaves PASS_DONE as it was')
+    top = fresh_top()
+    top.regs.period = 7
+    check(top.regs.write(xm.ADDR_PASS, 8) == xm.SLVERR, 'WINDOW above PERIOD_LAST refused')
+    idle(top, 200)
+    check(not top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE, 'clear after a PASS refused for its WINDOW')
+    short_pass(top)
+    check(top.regs.write(xm.ADDR_PASS, 8) == xm.SLVERR and top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE,
+          'still set after a refused PASS')
+    top.regs.write(xm.ADDR_STATUS, PASS_DONE, 0x4)
+    top.regs.write(xm.ADDR_PASS, 0)
+    idle(top, 4)
+    check(top.regs.write(xm.ADDR_PASS, 0) == xm.SLVERR and not top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE,
+          'clear after a PASS refused while busy')
+    top = xm.Top(KERNELS)
+    idle(top, 4, rst=0)
+    idle(top, 20)
+    check(top.regs.write(xm.ADDR_PASS, 0) == xm.SLVERR, 'PASS refused during the clear after reset')
+    idle(top, 200)
+    check(not top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE, 'clear after a PASS refused during the clear')
+
+    section('a core reset clears PASS_DONE')
+    top = fresh_top()
+    short_pass(top)
+    idle(top, 1, rst=0)
+    idle(top, 6)
+    check(not top.regs.read(xm.ADDR_STATUS)[0] & PASS_DONE, 'cleared by rst_n')
 
 
 # Closed loops that the testbench runs, for its bounds
@@ -465,6 +547,8 @@ def test_vectors():
     stale = [n for n, t in files.items()
              if not os.path.exists(os.path.join(gen_cases.CASES, n)) or open(os.path.join(gen_cases.CASES, n)).read() != t]
     check(not stale, 'tests/cases is current (%s)' % ', '.join(stale))
+    check(any(line.endswith('%08x' % (0x58540200 + KERNELS)) for line in files['registers_access.hex'].split()),
+          'the register case reads the release 1.1 ID')
     with tempfile.TemporaryDirectory() as folder:
         for name, text in files.items():
             with open(os.path.join(folder, name), 'w') as f:
@@ -483,6 +567,7 @@ def main():
     test_pattern_port()
     test_estimator()
     test_registers()
+    test_pass_done()
     test_closed_loop()
     test_vectors()
     print('%d passed, %d failed' % (checks - failures, failures))

@@ -27,6 +27,8 @@ ADDR_PAT_DATA_LO = 0x030
 ADDR_PAT_DATA_HI = 0x034
 ADDR_PAT_SET = 0x038
 
+ID_RELEASE = 0x02
+
 
 def saturate(value, bits):
     low = -(1 << (bits - 1))
@@ -587,7 +589,7 @@ class RegisterFile:
         if addr & 3:
             return 0, SLVERR
         if addr == ADDR_ID:
-            return 0x58540100 + self.kernels, OKAY
+            return 0x58540000 | (ID_RELEASE << 8) | self.kernels, OKAY
         if addr == ADDR_PERIOD:
             return self.period, OKAY
         if addr == ADDR_STATUS:
@@ -622,7 +624,7 @@ class RegisterFile:
             self.period = self.merge(self.period, data, strb, 0x7F)
             return OKAY
         if addr == ADDR_STATUS:
-            clear = self.merge(0, data, strb, 0xF << 16) >> 16
+            clear = self.merge(0, data, strb, 0x1F << 16) >> 16
             self.sticky &= ~clear
             return OKAY
         if addr == ADDR_MON_GAIN:
@@ -757,6 +759,7 @@ class Top:
             regs.load_coef(self.estimator.coef_write)
         if self.estimator.sts_done:
             regs.pass_busy = 0
+            regs.sticky |= 0x10
         if self.estimator.sts_error:
             regs.sticky |= 0x8
         for sl in self.slices:

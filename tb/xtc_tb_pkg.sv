@@ -28,6 +28,10 @@ package xtc_tb_pkg;
   localparam logic [31:0] STATUS_RANGE_DROP = 32'h0002_0000;
   localparam logic [31:0] STATUS_TIMEOUT_DROP = 32'h0004_0000;
   localparam logic [31:0] STATUS_SWEEP_ERROR = 32'h0008_0000;
+  localparam logic [31:0] STATUS_PASS_DONE = 32'h0010_0000;
+
+  // Release 1.1 in ID[15:8]
+  localparam logic [31:0] ID_VALUE = 32'h5854_0200 + 32'(KERNELS);
 
   localparam logic [31:0] COEF_MASK = (32'd1 << (8 * KERNELS)) - 32'd1;
 
