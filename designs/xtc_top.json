@@ -86,6 +86,7 @@
       "+test=pattern_pass",
       "+test=coef_pass",
       "+test=sweep_error",
+      "+test=pass_done",
       "+test=pass_through"
     ]
   },

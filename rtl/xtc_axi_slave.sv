@@ -50,6 +50,7 @@ module xtc_axi_slave
   logic write_accept;
   logic read_accept;
   logic response_arrived;
+  logic core_live;
   logic [1:0] core_resp;
 
   assign s_axi_awready = write_ready;
@@ -64,9 +65,13 @@ module xtc_axi_slave
   assign response_arrived = request_pending && response_seen == request_toggle;
   assign core_resp = response_error ? SLVERR : OKAY;
 
+  // See the core reset from the first axi_clk edge after rst_n is sampled low until the registered copy ends
+  // One view decides both ready and SLVERR, so no answer from the core can arrive between the two.
+  assign core_live = core_reset_now_n && core_reset_seen_n;
+
   // Offer ready only outside both resets
   // The clear holds both toggle ends at 0 on every edge, so they are already 0 when it ends.
-  assign offer = idle && !handshake_clear && core_reset_now_n && !write_ready && !read_ready;
+  assign offer = idle && !handshake_clear && core_live && !write_ready && !read_ready;
 
   // Offer one transfer at a time, writes first
   // The slave's own state takes axi_rst_n straight from the pin, so bvalid and rvalid are low from the first edge of the reset.
@@ -112,9 +117,9 @@ module xtc_axi_slave
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       request_pending <= 1'b0;
-    end else if ((write_accept || read_accept) && core_reset_seen_n) begin
+    end else if ((write_accept || read_accept) && core_live) begin
       request_pending <= 1'b1;
-    end else if (response_arrived || !core_reset_seen_n) begin
+    end else if (response_arrived || !core_live) begin
       request_pending <= 1'b0;
     end
   end
@@ -124,10 +129,10 @@ module xtc_axi_slave
     if (!axi_rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
-    end else if (write_accept && !core_reset_seen_n) begin
+    end else if (write_accept && !core_live) begin
       s_axi_bvalid <= 1'b1;
       s_axi_bresp <= SLVERR;
-    end else if (request_pending && request_write && !core_reset_seen_n) begin
+    end else if (request_pending && request_write && !core_live) begin
       s_axi_bvalid <= 1'b1;
       s_axi_bresp <= SLVERR;
     end else if (response_arrived && request_write) begin
@@ -143,10 +148,10 @@ module xtc_axi_slave
     if (!axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
-    end else if (read_accept && !core_reset_seen_n) begin
+    end else if (read_accept && !core_live) begin
       s_axi_rvalid <= 1'b1;
       s_axi_rresp <= SLVERR;
-    end else if (request_pending && !request_write && !core_reset_seen_n) begin
+    end else if (request_pending && !request_write && !core_live) begin
       s_axi_rvalid <= 1'b1;
       s_axi_rresp <= SLVERR;
     end else if (response_arrived && !request_write) begin
@@ -159,9 +164,9 @@ module xtc_axi_slave
 
   // Load the read data with its answer
   always_ff @(posedge axi_clk) begin
-    if (read_accept && !core_reset_seen_n) begin
+    if (read_accept && !core_live) begin
       s_axi_rdata <= '0;
-    end else if (request_pending && !request_write && !core_reset_seen_n) begin
+    end else if (request_pending && !request_write && !core_live) begin
       s_axi_rdata <= '0;
     end else if (response_arrived && !request_write) begin
       s_axi_rdata <= response_rdata;

@@ -49,8 +49,9 @@ module xtc_reset_bridge (
     core_reset_seen_n <= core_reset_n;
   end
 
-  // Show the core reset to the AXI ready logic without the extra register
-  // The registered copy comes too late to hold ready low for an access that starts right after a short reset.
+  // Show the core reset to the AXI slave without the extra register
+  // The registered copy comes one axi_clk cycle too late, both to hold ready low for an access that starts right after a
+  // short reset and to turn an answer that the core gives in that cycle into SLVERR.
   assign core_reset_now_n = rst_sample_n && core_reset_n;
 
   // Clear both toggle ends while either reset is seen
