@@ -481,8 +481,9 @@ After power-up, follow this sequence.
    samples ``rst_n`` high, and the AXI port accepts a transfer once its ready
    signals rise.
 3. Wait until ``STATUS.PAT_BUSY`` is clear. The slices clear their pattern
-   memories in 128 cycles, and until then the output's pattern term is not
-   specified and pattern writes are refused.
+   memories first (xtc_top interface specification, Clear after reset), and
+   until then the output's pattern term is not specified and pattern writes are
+   refused.
 4. Program ``PERIOD`` to the pattern period before you send frames, then clear
    ``STATUS.FRAME_MISALIGN``. After a core reset the period is 128 words.
 
@@ -560,6 +561,9 @@ What sign-off leaves unchecked
 * The drop analysis is static. Dynamic drop and current density (the kit
   gives no current limits) are not analysed.
 * Power comes from a workload without cell delays, so glitch power is left out.
+* No timing check relates a pattern memory's write clock to its read clock. A
+  read clocked up to 70 ps after a write of the same word is assumed to return
+  the old or the new word.
 * The Liberty view of ``xtc_top`` reports its clock pin's tree delays out of
   order (the minimum above the maximum). Time the block with propagated clocks
   and the arcs as given, not with ideal clocks.

@@ -282,19 +282,20 @@ Set and add
 A pattern word changes by one of two operations.
 
 * A **set** writes 8 new values into one word. You start it by writing
-  ``PAT_DATA_LO``, ``PAT_DATA_HI`` and then ``PAT_SET``. The word is written a
-  few cycles after the ``PAT_SET`` write is performed, at any address, including
-  one at or above ``P``.
+  ``PAT_DATA_LO``, ``PAT_DATA_HI`` and then ``PAT_SET``. The word is written at
+  most three ``clk`` edges after the ``PAT_SET`` write is performed, at any
+  address, including one at or above ``P``.
 * An **add** changes the 8 values of one word by 8 signed deltas. Only the
   estimator sends adds, during a pattern pass. The add is held pending in the
   slice until the datapath next reads its address. If that read is captured at
   edge ``E``, the read word plus the deltas, each lane saturated with ``sat8``,
   is written back at edge ``E+2``.
 
-A read of a word in the same cycle as its write returns the old word. After a
-write at edge ``W``, reads captured at edges up to ``W`` return the old word and
-later reads the new one. After an add, the reads at ``E+1`` and ``E+2`` (seen
-when ``P`` is 1 or 2) still return the old word. Because the cycle at which an
+A read of a word at the edge of its write returns the old word or the new one.
+After a write at edge ``W``, reads captured before ``W`` return the old word, the
+read captured at ``W`` either word, and later reads the new one. After an add,
+the read at ``E+1`` (seen when ``P`` is 1) returns the old word, and the read at
+``E+2`` (seen when ``P`` is 1 or 2) either word. Because the cycle at which an
 operation reaches its memory is not visible at the ports, accept either the old
 or the new pattern word for the words that read a changed address while the
 operation is in flight.
@@ -342,8 +343,9 @@ Clear after reset
 -----------------
 
 After a core reset each slice writes zeros to all 128 words of both memories,
-one word per cycle in each, which takes 128 cycles. All eight ``PAT_BUSY`` bits
-are high during the reset and the clear, and ``PAT_SET`` is refused. The
+one word per cycle in each. All eight ``PAT_BUSY`` bits are high during the
+reset and the clear, and ``PAT_SET`` is refused. Every ``PAT_BUSY`` bit reads 0
+from edge ``e+136``. The
 datapath runs during the clear and can read words that are not yet cleared, so
 the pattern term of the words that leave before the ``PAT_BUSY`` bits fall is
 not specified.
@@ -382,6 +384,10 @@ its first phase. Only cycles with ``mon_valid`` high and in the window take part
   the opening and closing cycles included.
 * The sweep closes on the cycle with ``o = 64len - 4``. Its count must then be
   exactly ``16len``.
+
+Within a sweep the monitor must present each cycle of the window once, in
+increasing order of ``o``. A repeated cycle that makes up for a skipped one is
+not detected, and the sums are then not specified.
 
 A count other than ``16len`` at the close, or a cycle with ``o = 0`` while a
 sweep is open, is a sweep error. The pass then ends at once with
@@ -645,9 +651,10 @@ The slave handles one transfer at a time. It accepts no new address until the
 response of the previous transfer has been taken (``bready`` or ``rready``).
 It raises ``s_axi_awready`` and ``s_axi_wready`` together, in a cycle in which
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, so the address and data of
-a write are always accepted in one cycle. When a complete write (address and
-data) and a read are both waiting, the write is taken first and the read after
-its response. A read is taken whenever no complete write is waiting.
+a write are always accepted in one cycle. The slave chooses at each ``axi_clk``
+edge from the requests waiting there and raises the ready signals for the next
+cycle, a complete write before a read. A read that has been offered
+``s_axi_arready`` is taken even if a write becomes complete in that cycle.
 
 Each transfer is carried to the register file in the core domain and performed
 there. A read returns the register's value in the ``clk`` cycle in which it is
@@ -666,9 +673,10 @@ The release of one reset therefore cannot repeat or invent a transfer.
 Core reset alone
 ----------------
 
-Let edge ``e`` be the first ``clk`` edge that samples ``rst_n`` high after it was
-low. The core reset passes a sampling register and is then held for four more
-``clk`` cycles, so the core logic stays in reset at every edge up to ``e+4``.
+Let edge ``r`` be the first ``clk`` edge that samples ``rst_n`` low, and edge
+``e`` the first that samples it high again. The core reset passes a sampling
+register and is then held for four more ``clk`` cycles. The core logic is in
+reset at every edge from ``r+2`` to ``e+4``.
 This stretch lets the AXI domain, which samples on every other ``clk`` edge, see
 even a one-cycle reset and clear its end of the handshake.
 
@@ -679,10 +687,12 @@ even a one-cycle reset and clear its end of the handshake.
   as described above.
 * The words in the pipeline are lost, and ``dac_valid`` is low during the reset.
   ``dac_data`` is not specified while ``dac_valid`` is low around a core reset.
-* The word on ``dsp_data`` at edge ``e+5`` is the first one taken, with phase 0.
-  It appears on ``dac_data`` after edge ``e+12``.
-* The AXI slave keeps its ready signals low until the core is out of reset. A
-  transfer that it accepted and had not answered when the core reset reached it
+* The word on ``dsp_data`` at edge ``e+5`` is the first one taken, with phase 0,
+  and the words before it count as zeros for its neighbors. It appears on
+  ``dac_data`` after edge ``e+12``.
+* The core reset reaches the AXI slave at the first ``axi_clk`` edge after edge
+  ``r``. From that edge its ready signals stay low until the core is out of
+  reset, and a transfer that it accepted and had not answered before that edge
   is answered with SLVERR and read data 0. A write caught in this way leaves no
   effect, because the reset returns the registers to their reset values.
 * ``pass_out`` keeps running.
@@ -704,9 +714,9 @@ clear, a few ``axi_clk`` cycles after the later reset ends. A transfer that the
 master presents in the first cycle after a reset is accepted when ready rises and
 is performed normally.
 
-After a core reset the slices clear their pattern memories for about 130
-cycles, and ``PASS`` and ``PAT_SET`` writes are refused with SLVERR until every
-``PAT_BUSY`` bit has fallen.
+After a core reset the slices clear their pattern memories, as described under
+Clear after reset, and ``PASS`` and ``PAT_SET`` writes are refused with SLVERR
+until every ``PAT_BUSY`` bit has fallen.
 
 Requests that meet
 ==================
@@ -718,9 +728,9 @@ Requests that meet
    * - Requests
      - Outcome
    * - A set or an add's write-back against the datapath read of the same word
-     - The read returns the old word. An add's write-back is made two cycles
-       after the read whose data it uses.
-   * - A read and a write of one address of any two-port memory in one cycle
+     - The read returns the old word or the new one. An add's write-back is
+       made two cycles after the read whose data it uses.
+   * - A read and a write of one address of an accumulator memory in one cycle
      - The read returns the old word.
    * - Estimator adds against ``PAT_SET``
      - ``PAT_SET`` is refused while ``PASS_BUSY`` or a ``PAT_BUSY`` bit is
@@ -737,7 +747,8 @@ Requests that meet
        the sums are exact.
    * - A sticky bit set and its W1C clear in one cycle
      - The bit stays set.
-   * - A complete write and a read waiting in the same cycle
+   * - A complete write and a read waiting at the same ``axi_clk`` edge, before
+       either is offered ready
      - The write goes first.
    * - A core reset against an AXI transfer in flight
      - SLVERR, read data 0.

@@ -102,7 +102,10 @@ Memories and clock gates are used only through their wrappers
 (``xtc_pattern_ram``, ``xtc_accum_ram``, ``xtc_regressor_ram``,
 ``xtc_clock_gate``). The kit has no usable simulation model of the memories, so
 the project keeps its own, with the pins of the LEF views. A read and a write of
-one address in the same cycle return the old word.
+one address in the same cycle return the old word. The pattern memories' write
+clock comes up to 70 ps before their read clock, so a read that meets a write of
+its word gets the new word in the model. A memory used in their place must
+return the old or the new word to such a read.
 
 Pipeline
 --------
