@@ -41,11 +41,9 @@ ABSTRACT_CORNERS := slow typical fast
 
 TOOLS := $(shell yosys -V) $(shell openroad -version)
 
-# The register file ECO of release 1.1 is the top's eco1 variant, named
-# xtc_top_eco1 in the rules below
-level_of = $(if $(filter xtc_top_eco1,$(1)),xtc_top,$(1))
-variant_of = $(if $(filter xtc_top_eco1,$(1)),eco1,$(VARIANT))
-config_of = $(CURDIR)/flow/$(call level_of,$(1))/$(if $(filter xtc_top_eco1,$(1)),eco1.mk,config.mk)
+level_of = $(1)
+variant_of = $(VARIANT)
+config_of = $(CURDIR)/flow/$(1)/config.mk
 
 # Each call to ORFS runs its targets in order, also under make -j
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -66,7 +64,7 @@ all: final
 # What a build would run, stage by stage, without running it
 stages:
 	@rm -rf $(BUILD)/stages
-	@$(MAKE) --no-print-directory -j1 $(addprefix stage-final-,$(LEVELS) xtc_top_eco1)
+	@$(MAKE) --no-print-directory -j1 $(addprefix stage-final-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -152,31 +150,6 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),)))
 $(eval $(call level_rules,xtc_top,$(addprefix abstract-,$(PARTITIONS))))
 
-# Stages of the register file ECO
-# The ECO starts from a copy of release 1.0's routed top as the clock stage
-# left it, kept with its checksum, and never writes into the base variant.
-# Its sessions are described in flow/xtc_top/eco1.tcl.
-eco1_start = $(call results,xtc_top_eco1)/5_0_start.odb
-eco1_step = $(call orfs,xtc_top_eco1) run RUN_SCRIPT=$(CURDIR)/flow/xtc_top/eco1.tcl RUN_LOG_NAME_STEM=eco1_$(1) ECO1_STEP=$(1)
-eco1_files = flow/xtc_top/eco1.tcl flow/xtc_top/eco1_procs.tcl flow/common/eco_procs.tcl
-$(eval $(call stage_rule,xtc_top_eco1,synth,eco-sources,synth,\
-	$(call orfs,xtc_top_eco1) clean_synth do-yosys-canonicalize do-yosys,eco/rtl.patch $(wildcard rtl/*.sv)))
-$(eval $(call stage_rule,xtc_top_eco1,eco,synth-xtc_top_eco1 clock-xtc_top,grt route,\
-	mkdir -p $(call results,xtc_top_eco1) \
-	  && cp $(call results,xtc_top)/5_route.odb $(eco1_start) \
-	  && cp $(call results,xtc_top)/5_route.sdc $(call results,xtc_top_eco1)/5_route.sdc \
-	  && sha256sum $(eco1_start) | sed 's| .*/| |' >$(eco1_start).sha256 \
-	  && echo "xtc_top_eco1 eco: start $$$$(cat $(eco1_start).sha256)" \
-	  && $(call eco1_step,cones) && $(call eco1_step,start) && $(call eco1_step,edit) \
-	  && $(call eco1_step,extract) && $(call eco1_step,repair),\
-	$(call stamps,xtc_top_eco1)/synth $(call stamps,xtc_top)/clock $(eco1_files)))
-$(eval $(call stage_rule,xtc_top_eco1,final,eco-xtc_top_eco1,final,\
-	$(call orfs,xtc_top_eco1) do-finish do-gds,$(call stamps,xtc_top_eco1)/eco))
-.PHONY: eco1 stage-eco-sources
-eco1: final-xtc_top_eco1
-stage-eco-sources:
-	@mkdir -p $(BUILD)/stages && echo "up to date" >$(BUILD)/stages/eco-sources
-
 # Abstracts of a partition, one openroad session a corner
 abstract_stage = $(if $(filter 6_final,$(call abstract_from,$(1))),final,$(if $(filter 4_cts,$(call abstract_from,$(1))),cts,place))
 define abstract_rule
@@ -201,23 +174,21 @@ synth_netlist = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)/1_2_yosys.v
 
 .PHONY: ci ci-flow ci-sources ci-early check-floorplan-fails
 ci:
-	$(MAKE) --no-print-directory -j 6 ci-sources ci-flow synth-xtc_estimator synth-xtc_top eco-model
+	$(MAKE) --no-print-directory -j 6 ci-sources ci-flow synth-xtc_estimator synth-xtc_top model
 	$(MAKE) --no-print-directory -j 5 ci-early check-floorplan-xtc_slice check-floorplan-fails
 	@echo "ci: pass"
 
 # Lock, design and bench of every level, with mutants and coverage on the top and
 # on the slice, which has a bench of its own (the estimator is tested where it
-# stands, in the top's bench), and release 1.1's bench on the patched RTL
-.PHONY: $(addprefix ci-sources-,$(LEVELS) xtc_top_eco1)
-ci-sources: $(addprefix ci-sources-,$(LEVELS) xtc_top_eco1)
+# stands, in the top's bench)
+.PHONY: $(addprefix ci-sources-,$(LEVELS))
+ci-sources: $(addprefix ci-sources-,$(LEVELS))
 ci-sources-xtc_top:
 	signoff run signoff/xtc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI)/xtc_top
 ci-sources-xtc_slice:
 	signoff run signoff/xtc_slice.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI)/xtc_slice
 ci-sources-xtc_estimator:
 	signoff run signoff/xtc_estimator.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI)/xtc_estimator
-ci-sources-xtc_top_eco1: eco-sources
-	signoff run signoff/xtc_top_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI)/xtc_top_eco1
 
 # The slice through global placement, with its constraint, macro and supply checks
 ci-flow: global-xtc_slice
@@ -250,32 +221,8 @@ picture: final-xtc_top
 	  openroad -exit -no_init -no_splash -threads 1 flow/common/picture.tcl
 	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/picture/top_boxes.txt runs/layout_top.png
 
-# Endpoint slack of the ECO's top against release 1.0's, from the sign-off
-# runs of make signoff, for the release record
-ECO1_NAMES := response_rdata[8]$$ response_rdata[9]$$ response_rdata[20]$$ pass_done_flag
-ECO1_DETAILS := setup:func:SS hold:func:SS hold:func:FF
-.PHONY: eco1-timing
-eco1-timing:
-	$(PYTHON_EXE) scripts/compare_timing.py $(BUILD)/signoff/xtc_top $(BUILD)/signoff/xtc_top_eco1 --top 4 \
-	  $(foreach name,$(ECO1_NAMES),--name '$(name)') $(foreach detail,$(ECO1_DETAILS),--detail $(detail)) \
-	  >runs/release_1_1_timing.rst.new && mv runs/release_1_1_timing.rst.new runs/release_1_1_timing.rst
-
-# The window of the release 1.1 ECO on the routed top, its new cells against
-# release 1.0's top in a colour of their own
-.PHONY: picture-eco1
-picture-eco1: final-xtc_top final-xtc_top_eco1
-	@mkdir -p $(BUILD)/picture
-	$(foreach top,xtc_top xtc_top_eco1,PICTURE_DB=$(call results,$(top))/6_final.odb PICTURE_BOXES=$(BUILD)/picture/$(top)_boxes.txt \
-	  openroad -exit -no_init -no_splash -threads 1 flow/common/picture.tcl &&) true
-	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/picture/xtc_top_eco1_boxes.txt runs/layout_top_eco1.png \
-	  $(BUILD)/picture/xtc_top_boxes.txt
-
-# Release that the project's scripts and the views read: 1.0, or 1.1 with the
-# register file ECO's top. The partitions are release 1.0's in both.
-RELEASE ?= 1.0
-release_top = $(if $(filter 1.1,$(RELEASE)),xtc_top_eco1,xtc_top)
-release_levels = $(PARTITIONS) $(release_top)
-release_design = designs/$(release_top).json
+# Release whose simulations, timing and views the scripts write
+RELEASE ?= 1.2
 
 # Scan shift through every chain of each level's routed netlist
 SCAN_FROM ?= 6_final
@@ -288,15 +235,14 @@ scan-shift:
 $(addprefix scan-shift-,$(PARTITIONS)): scan-shift-%:
 	$(PYTHON_EXE) scripts/scan_shift.py $* $(call scan_db,$*) --out $(SIM)/scan/$*
 scan-shift-xtc_top:
-	$(PYTHON_EXE) scripts/scan_shift.py xtc_top $(call scan_db,$(release_top)) \
+	$(PYTHON_EXE) scripts/scan_shift.py xtc_top $(call scan_db,xtc_top) \
 	  $(foreach p,$(PARTITIONS),--partition $(p)=$(call scan_db,$(p))) --out $(SIM)/scan/xtc_top
 scan-shift-fails:
 	PYTHON_EXE=$(PYTHON_EXE) scripts/scan_shift_fails.sh xtc_slice $(call scan_db,xtc_slice) $(SIM)/scan_fails
 
 # Four-state reset simulation of the RTL
 four-state:
-	$(if $(filter 1.1,$(RELEASE)),@$(MAKE) --no-print-directory eco-sources)
-	$(PYTHON_EXE) scripts/four_state.py --design $(release_design) --out $(SIM)/four_state
+	$(PYTHON_EXE) scripts/four_state.py --design designs/xtc_top.json --out $(SIM)/four_state
 four-state-fails:
 	PYTHON_EXE=$(PYTHON_EXE) scripts/four_state_fails.sh $(SIM)/four_state_fails
 
@@ -307,12 +253,12 @@ FLAT_VIEWS ?= final
 STA := $(BUILD)/sta/$(RELEASE)
 flat_view = $(call results,$(1))/$(FLAT_FROM).$(2)
 flat_final = FLAT_PARASITICS=extracted FLAT_CLOCKS=propagated \
-	$(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(call flat_view,$(if $(filter xtc_top,$(level)),$(release_top),$(level)),v) \
-	  FLAT_SPEF_$(level)=$(call flat_view,$(if $(filter xtc_top,$(level)),$(release_top),$(level)),spef))
+	$(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(call flat_view,$(level),v) \
+	  FLAT_SPEF_$(level)=$(call flat_view,$(level),spef))
 flat_placed = FLAT_PARASITICS=estimated FLAT_CLOCKS=ideal \
 	$(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(STA)/placed/$(level).v \
 	  FLAT_SPEF_$(level)=$(STA)/placed/$(level).spef)
-target_dbs = $(foreach level,$(LEVELS),TARGETS_FINAL_$(level)=$(call results,$(if $(filter xtc_top,$(level)),$(release_top),$(level)))/6_final.odb) \
+target_dbs = $(foreach level,$(LEVELS),TARGETS_FINAL_$(level)=$(call results,$(level))/6_final.odb) \
 	$(foreach level,$(LEVELS),TARGETS_PLACED_$(level)=$(BUILD)/$(level)/results/asap7/$(level)/$(VARIANT)/3_place.odb)
 
 .PHONY: flat-timing placed-views targets flat-timing-fails targets-fails
@@ -354,11 +300,11 @@ VIEW_THREADS := 4
 views_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(call config_of,$(1)) WORK_HOME=$(BUILD)/$(call level_of,$(1)) FLOW_VARIANT=$(call variant_of,$(1)) \
 	NUM_CORES=$(VIEW_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' LOG_DIR=$(VIEWS)/logs/$(call level_of,$(1))
-view_inputs = $(foreach level,$(release_levels),$(addprefix $(call results,$(level))/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds)) \
+view_inputs = $(foreach level,$(LEVELS),$(addprefix $(call results,$(level))/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds)) \
 	$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(call results,$(level))/$(level)_$(corner).lib)) \
 	$(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc) \
 	$(foreach corner,slow fast,$(STA)/flat/func-$(corner)/clock_table.rst $(STA)/flat/func-$(corner)/clock_table.csv)
-check_gds_args = --top xtc_top --def $(call results,$(release_top))/6_final.def \
+check_gds_args = --top xtc_top --def $(call results,xtc_top)/6_final.def \
 	--partition xtc_slice=4 --partition xtc_estimator=1 \
 	$(foreach level,$(PARTITIONS),--partition-def $(level)=$(call results,$(level))/6_final.def) \
 	--memory fakeregfile_128x64=12 --memory fakeram_256x64=1
@@ -387,9 +333,9 @@ views:
 	done; exit $$status
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	@echo "views: release $(RELEASE) in $(VIEWS)"
-	@$(foreach level,$(release_levels),$(call view_level,$(level));) true
+	@$(foreach level,$(LEVELS),$(call view_level,$(level));) true
 	@PYTHON_EXE=$(PYTHON_EXE) VIEWS_STA=$(STA) VIEWS_RELEASE=$(RELEASE) scripts/views.sh $(VIEWS) \
-	  xtc_top=$(call results,$(release_top)) $(foreach level,$(PARTITIONS),$(level)=$(call results,$(level)))
+	  xtc_top=$(call results,xtc_top) $(foreach level,$(PARTITIONS),$(level)=$(call results,$(level)))
 	@$(MAKE) --no-print-directory check-gds
 	@$(MAKE) --no-print-directory check-liberty
 check-liberty:
@@ -407,13 +353,9 @@ check-gds-fails:
 # verdict is kept in build/signoff/NAME.status, so that the top still runs
 # when a partition fails. Every step runs, and the target fails if any of
 # them failed.
-# The register file ECO's top signs off as a level of its own, and the scripts
-# run once for each release.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_SCRIPTS := scan-shift four-state flat-timing targets
-ECO_SCRIPTS := eco-model eco-probe
-SIGNOFF_LEVELS := $(LEVELS) xtc_top_eco1
-RELEASES := 1.0 1.1
+SIGNOFF_SCRIPTS := scan-shift four-state flat-timing targets model probe
+SIGNOFF_LEVELS := $(LEVELS)
 .PHONY: signoff-levels $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: final-%
 	@mkdir -p $(BUILD)/signoff
@@ -421,7 +363,6 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: final-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record >$(BUILD)/signoff/$*.log 2>&1; \
 	  echo $$? >$(BUILD)/signoff/$*.status; tail -n 1 $(BUILD)/signoff/$*.log
 signoff-xtc_top: $(addprefix signoff-,$(PARTITIONS))
-signoff-xtc_top_eco1: $(addprefix signoff-,$(PARTITIONS)) eco-sources
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff:
@@ -430,12 +371,8 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff: $$level failed"; status=1; }; \
 	done; \
-	for release in $(RELEASES); do for step in $(SIGNOFF_SCRIPTS); do \
-	  echo "signoff: release $$release, $$step"; \
-	  $(MAKE) --no-print-directory RELEASE=$$release $$step || { echo "signoff: release $$release $$step failed"; status=1; }; \
-	done; done; \
-	for step in $(ECO_SCRIPTS); do \
-	  echo "signoff: release 1.1, $$step"; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; exit $$status
 
@@ -455,32 +392,11 @@ $(addprefix drc-draws-,$(SIGNOFF_LEVELS)): drc-draws-%:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-# Release 1.1: the functional ECO of the register file
-# rtl/, tb/ and model/ stay as release 1.0 has them. The ECO's changes are
-# patches in eco/, applied here to a copy under build/eco1, which the ECO's
-# design file, synthesis and bench read.
-ECO_SRC := $(BUILD)/eco1
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
-.PHONY: eco-sources
-eco-sources:
-	@mkdir -p $(BUILD) && exec 9>$(BUILD)/.eco-sources.lock && flock 9; \
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb model $(ECO_SRC).new/ && \
-	for patch in $(ECO_PATCHES); do \
-	  [ -s $$patch ] || { echo "eco-sources: FAIL, $$patch is missing"; exit 1; }; \
-	  patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -F0 <$$patch \
-	    || { echo "eco-sources: FAIL, $$patch does not apply"; exit 1; }; \
-	done; \
-	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new >/dev/null; then \
-	  rm -rf $(ECO_SRC).new; echo "eco-sources: up to date in $(ECO_SRC)"; \
-	else \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && echo "eco-sources: $(ECO_PATCHES) applied in $(ECO_SRC)"; \
-	fi
-
-# The patched model's self-checks and vectors, and the pass_done run with the
-# register file probe that the sign-off bench leaves out
-.PHONY: eco-model eco-probe
-eco-model: eco-sources
-	$(PYTHON_EXE) $(ECO_SRC)/model/selftest.py
-	PYTHON_EXE=$(PYTHON_EXE) scripts/eco_cases.sh $(ECO_SRC)/model
-eco-probe: eco-sources
-	PYTHON_EXE=$(PYTHON_EXE) scripts/pass_done_probe.sh $(ECO_SRC) $(BUILD)/sim/1.1/pass_done_probe
+# The model's self-checks with the committed vectors, and the pass_done run
+# with the register file probe that the sign-off bench leaves out
+.PHONY: model probe
+model:
+	$(PYTHON_EXE) model/selftest.py
+	$(PYTHON_EXE) model/gen_cases.py --check
+probe:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/pass_done_probe.sh $(SIM)/pass_done_probe

@@ -1,37 +1,34 @@
 #!/usr/bin/env bash
-# Register file probe of the release 1.1 pass_done run
+# Register file probe of the pass_done run
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
-sources=${1:-build/eco1}
-out=${2:-build/sim/pass_done_probe}
+out=${1:-build/sim/pass_done_probe}
 python=${PYTHON_EXE:-python3}
 jobs=${PROBE_JOBS:-4}
 
-# Take the RTL and bench files of the ECO's design file from the given source folder
-for needed in "$sources/rtl/xtc_register_file.sv" "$sources/tb/xtc_top_tb.sv"; do
+# Take the RTL and bench files of the top's design file
+files=$("$python" - <<'PY'
+import json
+design = json.load(open("designs/xtc_top.json"))
+print(" ".join(design["files"] + design["bench"]["files"]))
+PY
+)
+for needed in $files; do
   if [ ! -f "$needed" ]; then
-    echo "pass_done_probe: FAIL, $needed is missing (run make eco-sources)"
+    echo "pass_done_probe: FAIL, $needed is missing"
     exit 1
   fi
 done
-files=$("$python" - "$sources" <<'PY'
-import json
-import sys
-design = json.load(open("designs/xtc_top_eco1.json"))
-paths = design["files"] + design["bench"]["files"]
-print(" ".join(sys.argv[1] + path[len("build/eco1"):] for path in paths))
-PY
-)
-models="$sources/tb/models/fakeregfile_128x64.sv $sources/tb/models/fakeram_256x64.sv"
-cells="$sources/tb/scan/scan_clock_gate.sv $sources/tb/four_state/clock_gate_cell.sv"
+models="tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv"
+cells="tb/scan/scan_clock_gate.sv tb/four_state/clock_gate_cell.sv"
 
 # Build the bench with the probe on the register file
 # Compile the model without optimisation, because at the default -Os one 19 MB source of the design takes
 # over ten minutes.
 rm -rf "$out"
 mkdir -p "$out"
-echo "pass_done_probe: building from $sources with XTC_WHITE_BOX, log in $out/build.log"
+echo "pass_done_probe: building with XTC_WHITE_BOX, log in $out/build.log"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DXTC_WHITE_BOX \
     --top-module xtc_top_tb --output-groups 3 --output-split-cfuncs 1000 -j "$jobs" --Mdir "$out/obj" -o bench \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
