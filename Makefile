@@ -261,7 +261,7 @@ flat_placed = FLAT_PARASITICS=estimated FLAT_CLOCKS=ideal \
 target_dbs = $(foreach level,$(LEVELS),TARGETS_FINAL_$(level)=$(call results,$(level))/6_final.odb) \
 	$(foreach level,$(LEVELS),TARGETS_PLACED_$(level)=$(BUILD)/$(level)/results/asap7/$(level)/$(VARIANT)/3_place.odb)
 
-.PHONY: flat-timing placed-views targets flat-timing-fails targets-fails
+.PHONY: flat-timing placed-views targets flat-timing-fails targets-fails windows-fails
 flat-timing:
 	@mkdir -p $(STA)/flat; status=0; \
 	for run in func-slow func-fast shift-slow shift-fast; do \
@@ -287,6 +287,13 @@ flat-timing-fails:
 	$(flat_placed) PYTHON_EXE=$(PYTHON_EXE) scripts/flat_timing_fails.sh $(STA)/fails/flat
 targets-fails:
 	$(target_dbs) scripts/targets_fails.sh $(STA)/fails/targets
+windows-fails:
+	@mkdir -p $(STA)/fails; echo "windows-fails: log in $(STA)/fails/windows.log"; \
+	( . tests/cases/flat_narrow_window.sh && $(flat_final) FLAT_MODE=func FLAT_CORNER=fast FLAT_OUT=$(STA)/fails/windows \
+	  PYTHON_EXE=$(PYTHON_EXE) sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl ) >$(STA)/fails/windows.log 2>&1; \
+	code=$$?; line=$$(grep -m1 "^FAIL  windows" $(STA)/fails/windows.log); \
+	if [ $$code -eq 1 ] && [ -n "$$line" ]; then echo "windows-fails: failed as it should: $$line"; \
+	else echo "windows-fails: FAIL, exit $$code, $${line:-no window failure}"; exit 1; fi
 
 # Hand-off views of every level from its final database
 # The views read the final databases as they stand and run no stage, so a

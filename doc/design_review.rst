@@ -128,7 +128,8 @@ first placement's run record.
      - Boundary registers are held within 25 ps of the target and other sinks
        within 40 ps. The partition input budgets take the worst early launch
        plus 6 ps at both corners, and each partition fixes its input hold.
-     - Partition runs with those budgets, and flat timing at the fast corner
+     - Partition runs with those budgets, and flat timing's hold and partition
+       windows at SS and FF
    * - R11
      - Two stacked ``fakeregfile_128x64`` take 67.2 um plus halos, more than
        the 60 um upper half of the slice, and their inputs need hold buffers

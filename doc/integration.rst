@@ -251,8 +251,8 @@ Each partition is timed on its own against budgets at its ports, counted from
 the mean clock arrival of its own port registers. The maximum is the delay
 outside the partition before its input register or after its output register.
 The minimum is negative, because the top may launch up to 50 ps before the
-partition's mean arrival at the slow corner (scaled by 0.7 at TT and 0.5 at
-FF), and flat timing loses another 6 ps against a partition's own run. In shift
+partition's mean arrival at every corner, and flat timing loses another 6 ps
+against a partition's own run. In shift
 mode the scan ports get 3.3 ns outside. The budgets are in
 ``constraints/xtc_slice_func.sdc`` and ``constraints/xtc_estimator_func.sdc``
 (and their ``_shift`` files), and the resolved views carry them.
@@ -275,140 +275,140 @@ finds through each group (setup at SS and hold at FF, ``func`` mode).
      - Coefficients in (``coef_data``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 47.1
      - 209.9
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Coefficient write (``coef_write``, ``coef_wdata``)
      - output
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 488.5
      - 64.8
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Control (``ctl_*``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 235.4
      - 104.0
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Monitor (``mon_*``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 306.5
      - 81.6
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Pattern completions (``pat_done``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 217.3
      - 123.6
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Pattern port out (``pat_valid`` to ``pat_data``)
      - output
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 107.5
      - 100.6
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Reset (``rst_n``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 3.3
      - 343.9
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``, ``xtc_estimator_shift.sdc``
      - Scan in (``scan_en``, ``scan_in``)
      - input
      - 300 (3,300 in shift)
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - shift only
      - shift only
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``, ``xtc_estimator_shift.sdc``
      - Scan out (``scan_out``)
      - output
      - 300 (3,300 in shift)
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 45.6
      - 147.6
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Status (``sts_*``)
      - output
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 455.4
      - 74.7
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Tap samples (``tap_data``, ``tap_group``, ``tap_phase``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 206.8
      - 102.1
    * - ``xtc_estimator``, ``xtc_estimator_func.sdc``
      - Tap select (``tap_sel``)
      - output
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 180.7
      - 84.1
    * - ``xtc_slice``, ``xtc_slice_func.sdc``
      - Coefficients (``coef_data``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 136.2
      - 167.3
    * - ``xtc_slice``, ``xtc_slice_func.sdc``
      - Sample in (``in_data``, ``in_guard_*``, ``in_valid``, ``in_phase``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 34.5
      - 83.4
    * - ``xtc_slice``, ``xtc_slice_func.sdc``
      - Sample out (``out_data``, ``out_valid``)
      - output
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 370.6
      - 5.1
    * - ``xtc_slice``, ``xtc_slice_func.sdc``
      - Pattern port in (``pat_valid`` to ``pat_last``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 121.4
      - 151.4
    * - ``xtc_slice``, ``xtc_slice_func.sdc``
      - Pattern status (``pat_busy``, ``pat_done``, ``pat_drop``)
      - output
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 357.3
      - 59.2
    * - ``xtc_slice``, ``xtc_slice_func.sdc``
      - Reset (``rst_n``)
      - input
      - 300
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 89.5
      - 234.5
    * - ``xtc_slice``, ``xtc_slice_func.sdc``, ``xtc_slice_shift.sdc``
      - Scan in (``scan_en``, ``scan_in``)
      - input
      - 300 (3,300 in shift)
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - shift only
      - shift only
    * - ``xtc_slice``, ``xtc_slice_func.sdc``, ``xtc_slice_shift.sdc``
      - Scan out (``scan_out``)
      - output
      - 300 (3,300 in shift)
-     - -56 / -41 / -31
+     - -56 / -56 / -56
      - 14.4
      - 105.9
 

@@ -568,7 +568,7 @@ so they stay correct while the trees change.
    * - Inputs
      - ``-min``
      - -56 ps
-     - ``-(50 s + 6)`` ps
+     - -56 ps
    * - Outputs
      - ``-max``
      - 300 ps
@@ -576,7 +576,7 @@ so they stay correct while the trees change.
    * - Outputs
      - ``-min``
      - -56 ps
-     - ``-(50 s + 6)`` ps
+     - -56 ps
 
 The top launches each partition input from a register beside the partition edge.
 Its delay is the 25 ps boundary window, a clock-to-output of about 90 ps for an
@@ -589,12 +589,15 @@ edge in the same way.
 The hold budget follows from the clock windows. The boundary registers on both
 sides are within 25 ps of the target, so the top can launch up to 50 ps before
 the partition registers' mean arrival at the slow corner. Flat timing loses
-another 6 ps against a run of the partition alone. At the fast corner the 50 ps
-scales by ``s``, the ratio of fast to slow insertion. The kit's buffer tables
-give about 0.5, so the fast-corner budget is about -31 ps, and the ratio of the
-built tree replaces that estimate. The SDC takes ``s`` from the corner that
-sign-off sets, and uses the slow figure in the flow. Because the partition fixes
-its input hold against these budgets, a hold miss cannot first appear in flat
+another 6 ps against a run of the partition alone. The window does not shrink
+at the fast corner. The built tree's insertion there is about 0.64 of the slow
+corner's, but its spread is not: the top's own flops spread over 62.1 ps at FF
+against 42.9 ps at SS in the clean run. The budget is therefore -56 ps at every
+corner, in the flow and at sign-off. Flat timing measures, at SS and FF, how
+far before a partition's port-register mean the top launches into it and how
+far after it the top captures from it, and fails where either exceeds 50 ps.
+Because the partition fixes its input hold against these budgets, and flat
+timing holds the built windows to them, a hold miss cannot first appear in flat
 timing.
 
 Power

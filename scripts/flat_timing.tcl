@@ -140,6 +140,7 @@ puts "Summary in $out/summary.csv"
 # Build the clock table in the same session when asked
 if {[info exists ::env(FLAT_CLOCK_TABLE)] && $::env(FLAT_CLOCK_TABLE) eq "1"} {
   source $project/scripts/clock_table.tcl
+  source $project/scripts/partition_windows.tcl
 }
 
 # Sum up
