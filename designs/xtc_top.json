@@ -82,6 +82,7 @@
       "+test=axi",
       "+test=core_reset",
       "+test=axi_reset",
+      "+test=reset_meets_axi",
       "+test=pattern_port",
       "+test=pattern_pass",
       "+test=coef_pass",

@@ -117,6 +117,10 @@ module xtc_top_tb;
   longint release_cycle = -1;
   longint first_valid_after = -1;
 
+  // Core reset placed on given edges, numbered as in the edge record
+  longint placed_reset_edge = -1;
+  int placed_reset_length = 0;
+
   // Scoreboard
   bit sb_on = 1'b0;
   int sb_last = 127;
@@ -352,10 +356,12 @@ module xtc_top_tb;
     return ((next_edge_ps - first_rise_ps + period_ps / 2) / period_ps) % 2 == 0;
   endfunction
 
-  // Apply rst_next. A core reset empties the mirror, and the first word taken after it is the one at edge e+5.
+  // Apply rst_next, or a placed reset. A core reset empties the mirror, and the first word taken after it is the one
+  // at edge e+5.
   task automatic apply_core_reset();
     bit target;
     target = rst_next;
+    if (cyc + 1 >= placed_reset_edge && cyc + 1 < placed_reset_edge + placed_reset_length) target = 1'b0;
     if (pulse_state == 1 && !next_edge_is_axi()) begin
       target = 1'b0;
       pulse_state = 2;
@@ -735,6 +741,85 @@ module xtc_top_tb;
     r_data_held = s_axi_rdata;
     r_resp_held = s_axi_rresp;
   endtask
+
+  // Edge record
+  // The record is taken a quarter cycle after each clk edge, where rst_n and the AXI outputs still hold the values
+  // of that edge. An edge is numbered by the value of cyc there, so a reset placed from edge N is first sampled at N.
+
+  bit edge_watch = 1'b0;
+  longint edge_now = -1;
+  bit edge_is_axi = 1'b0;
+  bit reset_seen_low = 1'b0;
+  bit reset_first_axi = 1'b0;
+  longint reset_first_edge = -1;
+  longint reset_reach_edge = -1;
+  longint reset_free_edge = -1;
+  bit read_next = 1'b0;
+  bit write_next = 1'b0;
+  bit read_held = 1'b0;
+  bit write_held = 1'b0;
+  longint read_accept_edge = -1;
+  longint write_accept_edge = -1;
+  longint read_answer_edge = -1;
+  longint write_answer_edge = -1;
+  bit reset_armed = 1'b0;
+  bit reset_armed_read = 1'b0;
+  int reset_armed_offset = 0;
+  int reset_armed_length = 0;
+
+  initial begin
+    wait (clock_ready);
+    forever begin
+      wait_grid(first_rise_ps + period_ps / 4, period_ps);
+      if (!finished && edge_watch) record_edge();
+    end
+  end
+
+  function automatic void record_edge();
+    edge_now = cyc;
+    edge_is_axi = axi_clk === 1'b1;
+
+    // Follow rst_n
+    // The core reset reaches the slave at the first axi_clk edge after edge r, and the core is in reset up to e+4.
+    if (rst_n === 1'b0 && !reset_seen_low) begin
+      reset_seen_low = 1'b1;
+      reset_first_edge = edge_now;
+      reset_first_axi = edge_is_axi;
+      reset_reach_edge = edge_now + (edge_is_axi ? 2 : 1);
+      reset_free_edge = -1;
+    end else if (rst_n === 1'b1 && reset_seen_low) begin
+      reset_seen_low = 1'b0;
+      reset_free_edge = edge_now + 4;
+    end
+
+    if (edge_is_axi) begin
+      // Take the handshakes and new answers of this edge
+      if (read_next) read_accept_edge = edge_now;
+      if (write_next) write_accept_edge = edge_now;
+      if (s_axi_rvalid === 1'b1 && !read_held) read_answer_edge = edge_now;
+      if (s_axi_bvalid === 1'b1 && !write_held) write_answer_edge = edge_now;
+
+      // Check ready while the core reset holds the slave
+      if (reset_reach_edge >= 0 && edge_now >= reset_reach_edge && (reset_seen_low || edge_now <= reset_free_edge) &&
+          (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+        fail($sformatf("ready high at edge r+%0d, before the core is out of reset (awready %b wready %b arready %b)",
+                       edge_now - reset_first_edge, s_axi_awready, s_axi_wready, s_axi_arready));
+      end
+    end else begin
+      // Look ahead to the next axi_clk edge
+      read_next = s_axi_arvalid && s_axi_arready === 1'b1;
+      write_next = s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      read_held = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      write_held = s_axi_bvalid === 1'b1 && !s_axi_bready;
+
+      // Place an armed reset from the handshake on
+      if (reset_armed && (reset_armed_read ? read_next : write_next)) begin
+        placed_reset_edge = edge_now + 1 + reset_armed_offset;
+        placed_reset_length = reset_armed_length;
+        reset_armed = 1'b0;
+      end
+    end
+  endfunction
 
   // AXI master
   // One write agent and one read agent serve queued requests. A request starts on a drive tick, and the next
@@ -1965,6 +2050,148 @@ module xtc_top_tb;
     stop_traffic();
   endtask
 
+  // Core reset against a transfer in flight
+
+  localparam logic [31:0] COEF_LOADED = 32'h5A3C_96A5;
+  localparam logic [31:0] COEF_CAUGHT = 32'h3CC3_6969;
+  localparam int REACH_WAIT = 40;
+
+  // Count the clk edges from the handshake to the answer of a COEF_A transfer without a reset
+  task automatic transfer_edges(input bit is_read, output int edges);
+    write_expect(ADDR_COEF_A, COEF_LOADED, 4'hF, RESP_OKAY, "COEF_A load");
+    if (is_read) read_expect(ADDR_COEF_A, COEF_LOADED & COEF_MASK, 32'hFFFF_FFFF, "COEF_A read without a reset");
+    else write_expect(ADDR_COEF_A, COEF_CAUGHT, 4'hF, RESP_OKAY, "COEF_A write without a reset");
+    edges = is_read ? int'(read_answer_edge - read_accept_edge) : int'(write_answer_edge - write_accept_edge);
+  endtask
+
+  function automatic string answer_text(bit is_read, logic [1:0] resp, logic [31:0] data);
+    string name;
+    if (resp === RESP_OKAY) name = "OKAY";
+    else if (resp === RESP_SLVERR) name = "SLVERR";
+    else name = $sformatf("%b", resp);
+    if (is_read) return $sformatf("%s and %h", name, data);
+    return name;
+  endfunction
+
+  // Pull rst_n for a number of clk cycles from a given edge after the handshake of a COEF_A transfer
+  task automatic reset_meets_transfer(input bit is_read, input int offset, input int length, inout int caught,
+                                      inout int answered, inout int on_axi);
+    int id;
+    int after_id;
+    logic [1:0] resp;
+    logic [31:0] data;
+    longint accept;
+    longint answer;
+    string kind;
+    string edge_kind;
+    string what;
+
+    // Load a known value
+    write_expect(ADDR_COEF_A, COEF_LOADED, 4'hF, RESP_OKAY, "COEF_A load before the reset");
+    read_expect(ADDR_COEF_A, COEF_LOADED & COEF_MASK, 32'hFFFF_FFFF, "COEF_A load before the reset");
+
+    // Start the transfer with the reset armed
+    placed_reset_edge = -1;
+    reset_armed_read = is_read;
+    reset_armed_offset = offset;
+    reset_armed_length = length;
+    reset_armed = 1'b1;
+    id = is_read ? queue_read(ADDR_COEF_A, 0) : queue_write(ADDR_COEF_A, COEF_CAUGHT, 4'hF, 0, 0);
+
+    // Queue a read at the edge record where the reset reaches the slave
+    // The read is then offered from the next drive tick on, so it waits at the slave through the whole reset.
+    for (int i = 0; i < REACH_WAIT; i++) begin
+      if (placed_reset_edge >= 0 && reset_first_edge == placed_reset_edge && edge_now >= reset_reach_edge) break;
+      @(edge_now);
+    end
+    after_id = queue_read(ADDR_COEF_A, 0);
+    axi_wait(id);
+
+    // Judge the answer against the edge at which the reset reached the slave
+    accept = is_read ? read_accept_edge : write_accept_edge;
+    answer = is_read ? read_answer_edge : write_answer_edge;
+    resp = result_resp[id % 256];
+    data = is_read ? result_data[id % 256] : 32'h0;
+    if (is_read) kind = "read";
+    else kind = "write";
+    if (reset_first_axi) edge_kind = "an axi_clk edge";
+    else edge_kind = "between axi_clk edges";
+    what = $sformatf("%s of COEF_A, rst_n low for %0d from handshake+%0d (%s), at the slave from handshake+%0d", kind,
+                     length, offset, edge_kind, reset_reach_edge - accept);
+    if (placed_reset_edge < 0 || reset_first_edge != accept + offset || edge_now < reset_reach_edge ||
+        answer <= accept) begin
+      fail($sformatf("bench: %s: reset not placed as asked (first low at handshake+%0d, answer at handshake+%0d)", what,
+                     reset_first_edge - accept, answer - accept));
+    end else if (answer < reset_reach_edge) begin
+      answered++;
+      if (resp !== RESP_OKAY || data !== (is_read ? COEF_LOADED & COEF_MASK : 32'h0)) begin
+        fail($sformatf("%s: answered at handshake+%0d, before the reset, with %s, expected %s", what, answer - accept,
+                       answer_text(is_read, resp, data), answer_text(is_read, RESP_OKAY, COEF_LOADED & COEF_MASK)));
+      end
+    end else begin
+      caught++;
+      if (resp !== RESP_SLVERR || data !== 32'h0) begin
+        fail($sformatf("%s: answered at handshake+%0d with %s, expected %s", what, answer - accept,
+                       answer_text(is_read, resp, data), answer_text(is_read, RESP_SLVERR, 32'h0)));
+      end
+    end
+    if (reset_first_axi) on_axi++;
+
+    // Take the read queued in the reset, then STATUS during the pattern clear
+    axi_wait(after_id);
+    if (result_resp[after_id % 256] !== RESP_OKAY || result_data[after_id % 256] !== 32'h0) begin
+      fail($sformatf("%s: read of COEF_A queued in the reset gave %s, expected %s", what,
+                     answer_text(1'b1, result_resp[after_id % 256], result_data[after_id % 256]),
+                     answer_text(1'b1, RESP_OKAY, 32'h0)));
+    end
+    read_expect(ADDR_STATUS, STATUS_PAT_BUSY, 32'hFFFF_FFFF, {what, ": STATUS after the reset"});
+    placed_reset_length = 0;
+  endtask
+
+  task automatic run_reset_meets_axi();
+    int read_edges;
+    int write_edges;
+    int last_offset;
+    int cases;
+    int caught;
+    int answered;
+    int on_axi;
+    start_run();
+    edge_watch = 1'b1;
+
+    progress("COEF_A read and write without a reset");
+    transfer_edges(1'b1, read_edges);
+    transfer_edges(1'b0, write_edges);
+    last_offset = (read_edges > write_edges ? read_edges : write_edges) + 1;
+    progress($sformatf("read answered at handshake+%0d, write at handshake+%0d", read_edges, write_edges));
+
+    progress($sformatf("rst_n low for 1 to 4 cycles from each edge handshake+0 to handshake+%0d of a read and a write",
+                       last_offset));
+    cases = 0;
+    caught = 0;
+    answered = 0;
+    on_axi = 0;
+    for (int length = 1; length <= 4; length++) begin
+      for (int offset = 0; offset <= last_offset; offset++) begin
+        reset_meets_transfer(1'b1, offset, length, caught, answered, on_axi);
+        reset_meets_transfer(1'b0, offset, length, caught, answered, on_axi);
+        cases += 2;
+      end
+
+      // Let the pattern clear end
+      wait_clear();
+      read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the pattern clear");
+      progress($sformatf("rst_n low for %0d: %0d cases run, %0d caught by the reset, %0d answered before it", length,
+                         cases, caught, answered));
+    end
+    progress($sformatf("rst_n first low on an axi_clk edge in %0d cases, between axi_clk edges in %0d", on_axi,
+                       cases - on_axi));
+    if (caught == 0 || answered == 0) begin
+      fail($sformatf("bench: the cases did not reach both outcomes (%0d caught, %0d answered)", caught, answered));
+    end
+    edge_watch = 1'b0;
+  endtask
+
   task automatic small_pattern_pass(input int last, input int window, input int frames, input int step);
     set_period(last);
     set_setting(ADDR_PAT_STEP, 32'(step));
@@ -2785,6 +3012,7 @@ module xtc_top_tb;
       "axi": run_axi();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
+      "reset_meets_axi": run_reset_meets_axi();
       "pattern_port": run_pattern_port();
       "pattern_pass": run_pattern_pass();
       "coef_pass": run_coef_pass();
