@@ -35,9 +35,13 @@ first placement's run record.
      - high
      - Each reset is registered into the other domain. Both toggle ends are held
        at 0 while either reset is seen, the ready signals stay low, and a
-       transfer caught by the core reset is answered with SLVERR.
+       transfer caught by the core reset is answered with SLVERR. One view of
+       the core reset decides both ready and SLVERR.
      - ``core_reset`` and ``axi_reset``: each reset alone in the middle of a
-       write and of a read, and an access in the first cycle after it ends
+       write and of a read, and an access in the first cycle after it ends.
+       ``reset_meets_axi``: core resets of one to four cycles from every edge
+       between the acceptance of a read and of a write and their answers, in
+       both ``axi_clk`` alignments
    * - R2
      - A pending add waits for a read of its address that never comes, for
        example with ``P`` = 128 and a frame every 100 cycles, or ``P`` = 8
