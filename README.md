@@ -186,7 +186,7 @@ The project needs these tools on the machine, and installs nothing else:
 | Verilator 5 | the testbenches and the scan shift simulation |
 | Icarus Verilog | the four-state reset simulation |
 | Python 3 with NumPy, and KLayout's Python module (`$PYTHON_EXE`) | the reference model, the layout picture and the GDS check |
-| GNU make, Tcl, GNU patch | the flow, and the release 1.1 sources |
+| GNU make, Tcl | the flow |
 
 ## Test command
 
@@ -195,12 +195,11 @@ make ci
 ```
 
 This is what `.ci/run` calls. It runs `signoff run signoff/NAME.toml --only
-lock,design,bench` on each level and on release 1.1's top, with mutants and
-coverage on the top and on the slice, release 1.1's model self-test and cases
-(`make eco-model`), the flow of `xtc_slice` through global placement with its
-constraint, macro and supply checks, `signoff run --early` on every level, and
-the floorplan and scan check of `scripts/check_floorplan.tcl` together with its
-run on a bad input.
+lock,design,bench` on each level, with mutants and coverage on the top and on
+the slice, the model's self-checks with the committed vectors (`make model`),
+the flow of `xtc_slice` through global placement with its constraint, macro and
+supply checks, `signoff run --early` on every level, and the floorplan and scan
+check of `scripts/check_floorplan.tcl` together with its run on a bad input.
 
 ## Building
 
@@ -214,21 +213,18 @@ stage, what a build would run.
 | command | result |
 |---|---|
 | `make` | every level to GDS: `build/LEVEL/results/asap7/LEVEL/base/6_final.{gds,odb,v,spef,sdc}` |
-| `make signoff` | every level and the release 1.1 ECO to GDS, `signoff run` on each (`--record`), then `make scan-shift four-state flat-timing targets` for each release and `make eco-model eco-probe`; fails if any step failed |
-| `make release` | `signoff run --release` on each level and the ECO |
-| `make drc-draws` | two more DRC draws on each level and the ECO (`--seed 2` and `--seed 3`) |
-| `make views` | the hand-off views of release 1.0 in `build/views/1.0/` (see the integration guide), with `make check-gds` and `make check-liberty`; `RELEASE=1.1` for release 1.1 |
-| `make eco1` | the release 1.1 ECO of `xtc_top` to GDS, in `build/xtc_top/results/asap7/xtc_top/eco1/` |
-| `make eco-sources` | release 1.1's RTL, bench and model: `eco/*.patch` applied to a copy in `build/eco1` |
+| `make signoff` | every level to GDS, `signoff run` on each (`--record`), then `make scan-shift four-state flat-timing targets model probe`; fails if any step failed |
+| `make release` | `signoff run --release` on each level |
+| `make drc-draws` | two more DRC draws on each level (`--seed 2` and `--seed 3`) |
+| `make views` | the hand-off views in `build/views/1.2/` (see the integration guide), with `make check-gds` and `make check-liberty` |
 | `make stages` | what a build would run, stage by stage, without running it |
 | `make scan-shift` | shift simulation through every chain of each level's routed netlist |
 | `make four-state` | Icarus run of the RTL in which no control output may be unknown after reset |
-| `make flat-timing` | flat timing of all levels with extracted parasitics, slow and fast, `func` and `shift`, the clock table and the worst slack through each partition port group |
+| `make flat-timing` | flat timing of all levels with extracted parasitics, slow and fast, `func` and `shift`, the clock table, the partitions' launch windows and the worst slack through each partition port group |
 | `make targets` | the targets that the sign-off command does not measure, and the placed cell counts |
-| `RELEASE=1.1` | makes `scan-shift`, `four-state`, `flat-timing`, `targets` and `views` read release 1.1's top |
+| `make model` | the reference model's self-checks and the committed vectors against their generator |
+| `make probe` | the `pass_done` run with a probe on the register file, which judges a `PASS_DONE` clear against a pass end in one cycle |
 | `make picture` | the layout picture in `runs/` |
-| `make picture-eco1` | `runs/layout_top_eco1.png`: the window of the release 1.1 ECO, its new cells against release 1.0's top |
-| `make eco1-timing` | `runs/release_1_1_timing.rst`: endpoint slack of the ECO's top against release 1.0's, from the sign-off runs of `make signoff` |
 
 Each of the project's scripts has a `-fails` target that runs it on bad inputs
 and expects it to fail.
@@ -240,8 +236,8 @@ and expects it to fail.
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `tb/` | the top-level and slice testbenches and the memory models |
 | `model/` | the reference model and the vector generator |
-| `tests/cases/` | vectors and check inputs written by the project (`eco1/`: release 1.1's register case) |
-| `eco/` | release 1.1's changes to `rtl/`, `tb/` and `model/`, as patches |
+| `tests/cases/` | vectors and check inputs written by the project |
+| `eco/` | release 1.1's changes to release 1.0's `rtl/`, `tb/` and `model/`, as patches (not built, see Release 1.1) |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `flow/` | the flow's Tcl library and settings per level |
