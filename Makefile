@@ -27,7 +27,11 @@ ECO_LEVELS := xtc_estimator xtc_top
 # tree before them. A clock stage after the patch measures the wires that the
 # finishing stage keeps, and routes only the nets that it changes.
 CLOCK_LEVELS := xtc_top
-routed = $(if $(filter $(1),$(CLOCK_LEVELS)),clock,$(if $(filter $(1),$(ECO_LEVELS)),patch,route))
+# Levels whose last setup misses are fixed by named cells after the clock stage
+# Sign-off of release 1.2's top left two misses at SS that the clock stage read
+# as met (flow/xtc_top/fix.tcl).
+FIX_LEVELS := xtc_top
+routed = $(if $(filter $(1),$(FIX_LEVELS)),fix,$(if $(filter $(1),$(CLOCK_LEVELS)),clock,$(if $(filter $(1),$(ECO_LEVELS)),patch,route)))
 results = $(BUILD)/$(call level_of,$(1))/results/asap7/$(call level_of,$(1))/$(call variant_of,$(1))
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets
@@ -141,9 +145,15 @@ $(if $(filter $(1),$(ECO_LEVELS)),$(call stage_rule,$(1),patch,eco-$(1),grt rout
 	  && cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_patch.odb,\
 	$(call stamps,$(1))/eco flow/common/route_patch.tcl flow/common/eco_procs.tcl))
 $(if $(filter $(1),$(CLOCK_LEVELS)),$(call stage_rule,$(1),clock,patch-$(1),grt route,\
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_extract CLOCK_ECO_STEP=extract \
-	  && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_eco CLOCK_ECO_STEP=eco,\
+	rm -f $(call stamps,$(1))/fix \
+	  && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_extract CLOCK_ECO_STEP=extract \
+	  && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/clock_eco.tcl RUN_LOG_NAME_STEM=clock_eco CLOCK_ECO_STEP=eco \
+	  && cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_clock.odb,\
 	$(call stamps,$(1))/patch flow/$(1)/clock_eco.tcl flow/$(1)/clock_procs.tcl flow/common/eco_procs.tcl))
+$(if $(filter $(1),$(FIX_LEVELS)),$(call stage_rule,$(1),fix,clock-$(1),grt route,\
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/fix.tcl RUN_LOG_NAME_STEM=fix_extract FIX_STEP=extract \
+	  && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/fix.tcl RUN_LOG_NAME_STEM=fix_eco FIX_STEP=eco,\
+	$(call stamps,$(1))/clock flow/$(1)/fix.tcl flow/common/eco_procs.tcl))
 $(call stage_rule,$(1),final,$(call routed,$(1))-$(1),final,$(call orfs,$(1)) do-finish do-gds,$(call stamps,$(1))/$(call routed,$(1)))
 endef
 

@@ -374,6 +374,26 @@ typical-only view and are estimates.
      - 0 (3 draws of 109 of 544 windows)
      - 2,363.6
      - release_1_1
+   * - release 1.2 build
+     - ``xtc_slice``, ``xtc_estimator``
+     - GDS from an empty folder, sign-off (SIGNOFF PASS)
+     - +21.2 / +36.4
+     - 0
+     - +10.1 / +16.9
+     - 0
+     - 0 (1 draw each)
+     - 2,850.8 / 3,987.2
+     - release_1_2
+   * - release 1.2 build
+     - ``xtc_top``
+     - GDS from an empty folder, sign-off (SIGNOFF FAIL on setup at SS)
+     - -3.9
+     - -6.8
+     - +11.7 at FF
+     - 0
+     - 0 (1 draw of 109 of 544 windows)
+     - 2,364.9
+     - release_1_2
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and

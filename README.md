@@ -12,81 +12,150 @@ hardened canceller slices (`xtc_slice`) and one hardened estimator
 
 <img src="runs/layout_top.png" alt="xtc_top after routing" width="600">
 
-The routed `xtc_top` of the clean run (`make picture`): the estimator (west)
+The routed `xtc_top` of release 1.2 (`make picture`): the estimator (west)
 and the four slices as blue blocks, and the top's own cells in the bands and
 channels.
 
+## Status
+
+**Release 1.2 is not signed off.** Every level was built again from an empty
+build folder and signed off level by level at commit 7cc95f4
+(`runs/release_1_2.rst`).
+
+- `xtc_slice` and `xtc_estimator`: SIGNOFF PASS (28 checks each), with the
+  clean run's slack (+21.2 / +10.1 ps and +36.4 / +16.9 ps), now against
+  port budgets of -56 ps at every corner. Their release bars pass (29 checks).
+- `xtc_top`: SIGNOFF FAIL on `slack` alone. Setup at SS misses by 3.0 ps on
+  `pass_in[376]` to a pass-through register and by 3.9 ps on
+  `u_slice1/scan_out[4]` to `scan_out[20]`. Hold passes with +11.7 ps. Every
+  other check passes, DRC (one draw of 109 of 544 windows), mutants (27 of
+  30, 19 of 20 in control) and coverage (100% of lines and branches) among
+  them.
+- A fix stage after the clock stage (`make fix-xtc_top`,
+  `flow/xtc_top/fix.tcl`) swaps the last hold buffer on the `pass_in[376]`
+  path for a plain buffer and buffers the slice's scan output beside its pin.
+  It had not finished when this was written, so its result and the sign-off
+  on it are not in.
+- Flat timing fails setup at SS by 25.2 ps on the same `pass_in[376]` path and
+  the partition window check at SS (below). Hold passes at FF (+10.8 ps) and
+  SS (+17.9 ps), and `shift` mode passes at both corners.
+- The project's other scripts pass on release 1.2: scan shift through all 42
+  chains (11,859 flops), the four-state simulation, the targets (26 items:
+  insertion 459.5 ps, skew 78.2 ps at SS and 63.0 ps at FF, hold buffers
+  6.06% of the design), the model's self-checks and the `pass_done` probe.
+
+Not run on release 1.2: the top's release bars and DRC draws 2 and 3, and
+the hand-off views. Releases 1.0 and 1.1 stay signed off as described below.
+
 ## Targets and results
 
-Every figure below comes from one `make signoff` at commit 3870ddf, in a
-checkout whose build folder was empty when the build began (the clean run,
-`runs/clean_run.rst`). Figures that involve a memory pin rest on the memories'
+Figures come from the release 1.2 build of `runs/release_1_2.rst` (sign-off
+of each level at commit 7cc95f4), except where a row names the clean run of
+release 1.0. Figures that involve a memory pin rest on the memories'
 typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | top bench `workload`, `signoff run signoff/xtc_top.toml` |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +36.4 ps, top +13.0 ps (on `scan_out[26]`); flat +3.3 ps | `signoff run` of each level; `make flat-timing` |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +16.9 ps, top +7.7 ps (all at FF); flat +5.1 ps at FF | same runs |
-| insertion delay, pin to any sink | at most 600 ps | 457.5 ps at SS | `make flat-timing`, `runs/clock_table_slow.rst` |
-| skew across all core-clock flops | at most 100 ps | 78.3 ps at SS, 65.6 ps at FF | same run, `runs/clock_table_fast.rst` |
-| hold buffers | under 10% of cell area | 6.03% of the design (top's own cells 14.24%, slice 3.95%, estimator 7.13%) | `make targets` |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +36.4 ps, top -3.9 ps (missed); flat -25.2 ps (missed) | `signoff run` of each level; `make flat-timing` |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +16.9 ps, top +11.7 ps; flat +10.8 ps at FF | same runs |
+| partition budgets | hold fixed by each partition against the top's launch window | -56 ps at every corner; the built window needs -43 ps at FF (met) and -68 ps at SS (missed) | `make flat-timing`, `windows.csv` |
+| insertion delay, pin to any sink | at most 600 ps | 459.5 ps at SS | `make targets` |
+| skew across all core-clock flops | at most 100 ps | 78.2 ps at SS, 63.0 ps at FF | `make targets` |
+| hold buffers | under 10% of cell area | 6.06% of the design (top's own cells 14.44%, slice 3.95%, estimator 7.13%) | `make targets` |
 | SLVT cells | at most 28% | 0% at every level | `make targets` |
 | starting utilization | slice 54%, estimator 52% | slice 54.4%, estimator 52.5% | `make targets` |
 | channels between partitions | at most 12 um | 8.37 um at the widest | `make targets` |
 | static IR drop | at most 3% per rail (0.5% a partition, 2.5% top) | slice 0.29%/0.32%, estimator 0.38%/0.30%, top 2.11%/1.78% (VDD/VSS) | `signoff run` `ir` of each level |
-| power (TT, workload) | | slice 18.97 mW, estimator 27.42 mW, top 121.3 mW with its partitions | `signoff run` `power` of each level |
+| power (TT, workload) | | slice 18.97 mW, estimator 27.42 mW, top 121.38 mW with its partitions | `signoff run` `power` of each level |
 | die outline | about 2 to 1; slice at most 6,300 um2, estimator 10,810 um2, top 51,000 um2 | top 310.662 x 162.54 um (1.91 to 1, 50,495 um2), slice 6,236 um2, estimator 10,703 um2 | `signoff run` `goals` of each level |
-| cells | about 109,000 placed cells, 13 memories | 136,193 placed standard cells (top 16,412, slice 22,041 each, estimator 31,617) and 13 memories | `make targets` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 and 19, slice (own bench) 29 and 19, estimator 27 and 20 | `signoff run` `mutants` of each level |
-| coverage | 90% of lines and branches | top 98.97% / 99.01%, slice 100% / 100%, estimator 100% / 100% | `signoff run` `coverage` of each level |
-
-**Status: signed off.** `make signoff` at commit 3870ddf gave SIGNOFF PASS
-at `xtc_slice`, `xtc_estimator` and `xtc_top`, and the project's scripts passed
-on the same databases: the scan shift simulation through all 42 chains (11,858
-flops), the four-state reset simulation, flat timing in `func` and `shift` at
-SS and FF with the clock table, and the targets (26 items). `signoff run
---release` passed at every level, and two more DRC draws of each level passed.
-The RTL is frozen at commit 1bf78f5.
+| cells | about 109,000 placed cells, 13 memories | 136,277 placed standard cells (top 16,496, slice 22,041 each, estimator 31,617) and 13 memories | `make targets` |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 and 19, slice (own bench) 29 and 19, estimator 27 and 20 (clean run) | `signoff run` `mutants` of each level |
+| coverage | 90% of lines and branches | top 100% / 100%, slice 100% / 100%, estimator 100% / 100% | `signoff run` `coverage` of each level |
 
 ## Open items and weaknesses
 
-- DRC samples windows at every level: three draws of 109 of the top's 544
-  windows, and three of 36 windows of each partition (70 in the slice, 112 in
-  the estimator). An error outside the drawn windows would not be seen.
+- The top misses setup at SS (3.0 and 3.9 ps at sign-off, 25.2 ps in flat
+  timing). The `pass_in[376]` path runs through three hold buffers into a
+  pass-through register whose clock arrives early. The `scan_out[20]` path is
+  a slice's scan output in functional mode. The clock stage, timing both on
+  its own extraction and reference register, reported them met. The fix
+  stage above is meant to close both; it has not been judged yet.
+- The partitions' port budget of -56 ps holds the built window at FF (36.4 ps
+  at the widest, so -43 ps is needed) but not at SS, where the top launches
+  into `u_slice3` 61.4 ps before its port registers' mean, so -68 ps is
+  needed. A partition closed again against -56 ps can therefore meet its own
+  sign-off and miss hold first in flat timing at SS. As built, flat hold at SS
+  passes with +17.9 ps. The windows were not measured at TT.
+- ID still reads release 0x02, so software cannot tell release 1.2's AXI
+  slave from release 1.1's.
+- `reset_meets_axi` does not cover a request accepted at the very edge at
+  which the core reset reaches the slave, an answer held across the reset by
+  back-pressure, or how soon ready rises after the reset.
+- DRC samples windows at every level: one draw of 109 of the top's 544
+  windows in release 1.2, and three of 36 windows of each partition (70 in
+  the slice, 112 in the estimator) in the clean run. An error outside the
+  drawn windows would not be seen.
 - The memories have typical-only timing views and no layout, so every figure
   that involves a memory pin, and the memories' power, is an estimate.
-- The top's own cells are 14.24% hold buffers, against the 10% that the design
-  as a whole meets (6.03%). Its input-port registers take data with a minimum
-  input delay of 0 ps at their mean clock arrival, and most of its 3,285 hold
+- The top's own cells are 14.44% hold buffers, against the 10% that the design
+  as a whole meets (6.06%). Its input-port registers take data with a minimum
+  input delay of 0 ps at their mean clock arrival, and most of its 3,347 hold
   buffers sit on those inputs.
-- The design has 136,193 placed standard cells against the requirements'
+- The design has 136,277 placed standard cells against the requirements'
   109,000 or so. The estimator is 55% over its planned cell count (its 8-sample
   LMS walk), and the top's hold buffers add about 3,300 cells.
-- The scan outputs of the slices pass with +13.0 ps at SS in functional mode,
-  after the clock stage sizes their buffers. Chain ends and `scan_out` pins
-  beside each slice's scan pins would give more room; they change the top's
-  pin map and were not taken.
-- Flat timing passes with +3.3 ps of setup at SS on the estimator's reset input
-  and +5.1 ps of hold at FF on a slice's sample output.
 - The estimator's ECO route came out different from the sixth pass's from an
   identical routed database and identical repairs (setup +36.4 ps against
-  +43.4 ps). The cause was not found.
-- Release 1.0's hand-off views (commit 3870ddf) give the top's `clk` pin a
-  minimum clock tree delay above the maximum (301.8 and 220.7 ps at SS). The
-  slices' minimum leaves out the memories' write clocks there, 23.5 ps too
-  late. Views rebuilt from release 1.0's databases at a later commit
-  (`make views`) are correct and pass `make check-liberty`. The views handed
-  off as 1.0 were not changed.
+  +43.4 ps). The cause was not found. The release 1.2 build repeated the
+  clean run's result.
+- A clear in the very cycle in which a pass ends (set wins) is judged only by
+  `make probe`. The sign-off bench cannot reach inside the design.
+- The Liberty check allows 25 ps on the minimum clock tree delay, and
+  `flow/common/views_clock.tcl` repeats the Liberty reading of the timing
+  model procedures.
+- At most two detailed routers of the top may run side by side (about 16 GB
+  each).
 - Two of the slice's 30 drawn mutants survive its own bench: a stuck test
   enable on a memory write gate and a stuck condition on the update register's
   reload. Each changes only an idle memory's pins, which its ports cannot
   observe.
 
+## Release 1.2
+
+Release 1.2 is a new layout of every level, built from an empty build folder
+and signed off level by level at commit 7cc95f4 (`runs/release_1_2.rst`). Its
+top is not signed off yet (see Status). It differs from release 1.1 in three
+ways.
+
+- The AXI slave answers a transfer that a core reset catches with SLVERR and
+  read data 0 from the first `axi_clk` edge after `rst_n` is sampled low. Its
+  ready logic and its SLVERR answers now take one view of the core reset.
+  Before, a response that the core gave in the `axi_clk` cycle after the reset
+  reached the ready logic was answered OKAY with the value from before the
+  reset. The top bench's `reset_meets_axi` run holds this: it fails on release
+  1.1's RTL (24 errors) and passes on release 1.2's.
+- The partitions are timed against a minimum port delay of -56 ps at every
+  corner. The budgets of releases 1.0 and 1.1 scaled the top's launch window
+  to -41 ps at TT and -31 ps at FF, but the built tree does not shrink that
+  window at the fast corner. Flat timing now measures each partition's windows
+  at SS and FF and fails where one exceeds the budget.
+- Release 1.1's register file change (`PASS_DONE` and ID release 0x02) is in
+  `rtl/`, `tb/` and `model/` and was synthesized with the rest of the top. ID
+  still reads release 0x02, since no register changed.
+
+Release 1.1's ECO stage and its patches stay in the tree but are not built:
+`eco/*.patch`, `flow/xtc_top/eco1.tcl`, `eco1_procs.tcl` and `eco1.mk`,
+`signoff/xtc_top_eco1.toml`, `designs/xtc_top_eco1.json`,
+`scripts/eco_cases.sh` and `scripts/compare_timing.py`. They run at commit
+46b9a18 (`make eco1`, `make eco-sources`, `make eco-model`, `make eco1-timing`
+there).
+
 ## Release 1.1
 
-Release 1.1 is commit 46b9a18. `make signoff`, `signoff run
+Release 1.1 is commit 46b9a18, and the commands in this section are those of
+that commit. `make signoff`, `signoff run
 --release` on all four configurations and the ECO top's two more DRC draws ran
 at a7b58d9. The commits between change no stage input, no sign-off
 configuration and none of the project's sign-off scripts. They touch only the
