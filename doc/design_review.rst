@@ -130,8 +130,9 @@ first placement's run record.
        only flat timing shows it.
      - high
      - Boundary registers are held within 25 ps of the target and other sinks
-       within 40 ps. The partition input budgets take the worst early launch
-       plus 6 ps at both corners, and each partition fixes its input hold.
+       within 40 ps. The partition budgets are -56 ps at every corner, and
+       each partition fixes its input hold against them. The built launch
+       window needs -43 ps at FF and -68 ps at SS, so SS is a listed miss.
      - Partition runs with those budgets, and flat timing's hold and partition
        windows at SS and FF
    * - R11
