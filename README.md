@@ -117,6 +117,9 @@ typical-only views and are estimates.
   model procedures.
 - At most two detailed routers of the top may run side by side (about 16 GB
   each).
+- `flow/xtc_top/fix.tcl` repeats the clock stage's route, fill and write
+  steps. Moving them into `flow/common/eco_procs.tcl` would rerun every ECO,
+  patch and clock stage, since that file is an input of each.
 - Two of the slice's 30 drawn mutants survive its own bench: a stuck test
   enable on a memory write gate and a stuck condition on the update register's
   reload. Each changes only an idle memory's pins, which its ports cannot
