@@ -6,8 +6,10 @@ Release 1.2 mends the AXI slave's answer to a transfer that a core reset
 catches, times the partitions against port budgets that hold at the fast
 corner, and carries release 1.1's register file change in ``rtl/``. Every
 level was built again from an empty build folder and signed off level by
-level. The partitions pass. The top misses setup at SS by 3.0 and 3.9 ps, and
-flat timing misses it by 25.2 ps, so release 1.2 is not signed off.
+level. The partitions pass. The top's first sign-off missed setup at SS by
+3.0 and 3.9 ps; after a fix stage on its routed database it passes. Flat
+timing then passes setup and hold and fails only its partition window check
+at SS.
 
 The AXI slave and the core reset
 ================================
@@ -160,7 +162,10 @@ Results
 
 Each level was signed off with ``make signoff-LEVEL`` at commit 7cc95f4 (the
 top with the partitions' runs of that commit), and then ``make flat-timing
-targets scan-shift four-state model probe windows-fails``.
+targets scan-shift four-state model probe windows-fails``. The top was signed
+off again at 84b6255 after the fix stage below, with flat timing, the targets
+and its scan shift run again. The table gives the first sign-off of the top;
+the fix stage's table gives the second.
 
 .. list-table::
    :header-rows: 1
@@ -233,15 +238,43 @@ at a 200 ps slew. The clock stage's own timing, on its extraction, reported
 both as met. A fix stage after the clock stage (``flow/xtc_top/fix.tcl``)
 swaps the last hold buffer on the first path for a BUFx2, which leaves about
 38 ps of the 58.4 ps of hold at FF, and puts a BUFx4f beside the slice's scan
-output pin on the second. Its run had not finished when this record was
-written.
+output pin on the second. It routed the 4 changed nets to 0 violations in
+943 s on eight threads, and the finishing stage took 130 s.
+
+.. list-table:: The fix stage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Top sign-off, setup at SS (ps)
+     - -3.9 (SIGNOFF FAIL)
+     - +18.9 (SIGNOFF PASS, 29 checks, at 84b6255)
+   * - Top sign-off, hold (ps)
+     - +11.7
+     - +11.7
+   * - Flat setup at SS / hold at FF (ps)
+     - -25.2 / +10.8
+     - +21.2 / +10.8
+   * - ``pass_in[376]`` hold at FF, flow's timing after the stage (ps)
+     - +58.4 (flat)
+     - +43.7
+   * - Top cells, wire length (um), power (mW)
+     - 16,496, 242,250, 121.38
+     - 16,497, 242,250, 121.38
+
+Flat timing after the fix still fails its window check at SS (``u_slice3``
+61.5 ps, ``u_estimator`` 50.7 ps), and passes it at FF (36.4 ps at the
+widest).
 
 What was not checked
 ====================
 
-* The top's release bars, DRC draws 2 and 3 and the hand-off views (``make
-  views``) were not run on release 1.2. The top's scan shift simulation
-  passed (42 chains, 11,859 flops).
+* The top's release bars and DRC draw 2 were still running when this record
+  was written. DRC draw 3 and the hand-off views (``make views``) were not run
+  on release 1.2. The top's scan shift simulation passed after the fix (42
+  chains, 11,859 flops), and so did the targets (26 items).
 * DRC ran on sampled windows only.
 * The memories' timing and power rest on typical-only views and are
   estimates.

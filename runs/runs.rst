@@ -394,6 +394,17 @@ typical-only view and are estimates.
      - 0 (1 draw of 109 of 544 windows)
      - 2,364.9
      - release_1_2
+   * - release 1.2 fix stage
+     - ``xtc_top``
+     - hold buffer swapped, scan output buffered, 4 nets routed, sign-off
+       (SIGNOFF PASS)
+     - +18.9
+     - 0
+     - +11.7 at FF
+     - 0
+     - 0 (1 draw of 109 of 544 windows)
+     - 2,365.0
+     - release_1_2
 
 The layout picture ``layout_top_placed.png`` was made by ``make picture`` from
 the placed top of the trial netlist (``flow/common/picture.tcl`` and

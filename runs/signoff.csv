@@ -29,15 +29,15 @@ xtc_slice,timed_endpoints,6962
 xtc_slice,wire_length_um,85610.3
 xtc_top,bench_latency_cycles,8
 xtc_top,bench_samples_per_cycle,64
-xtc_top,cell_area_um2,2364.89
+xtc_top,cell_area_um2,2364.98
 xtc_top,core_area_um2,49985.1
 xtc_top,die_area_um2,50495
 xtc_top,excepted_endpoints,32
 xtc_top,exceptions,3
 xtc_top,hold_slack_ns,0.01168
 xtc_top,period_ns,0.941
-xtc_top,power_mw,121.381
-xtc_top,setup_slack_ns,-0.003861
+xtc_top,power_mw,121.382
+xtc_top,setup_slack_ns,0.018925
 xtc_top,synth_cells,9564
 xtc_top,timed_endpoints,17124
 xtc_top,wire_length_um,242250

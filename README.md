@@ -18,39 +18,37 @@ channels.
 
 ## Status
 
-**Release 1.2 is not signed off.** Every level was built again from an empty
-build folder and signed off level by level at commit 7cc95f4
+**Release 1.2: every level signs off. Flat timing misses only the partitions'
+launch window at SS.** Every level was built again from an empty build folder
 (`runs/release_1_2.rst`).
 
-- `xtc_slice` and `xtc_estimator`: SIGNOFF PASS (28 checks each), with the
-  clean run's slack (+21.2 / +10.1 ps and +36.4 / +16.9 ps), now against
-  port budgets of -56 ps at every corner. Their release bars pass (29 checks).
-- `xtc_top`: SIGNOFF FAIL on `slack` alone. Setup at SS misses by 3.0 ps on
-  `pass_in[376]` to a pass-through register and by 3.9 ps on
-  `u_slice1/scan_out[4]` to `scan_out[20]`. Hold passes with +11.7 ps. Every
-  other check passes, DRC (one draw of 109 of 544 windows), mutants (27 of
-  30, 19 of 20 in control) and coverage (100% of lines and branches) among
-  them.
-- A fix stage after the clock stage (`make fix-xtc_top`,
-  `flow/xtc_top/fix.tcl`) swaps the last hold buffer on the `pass_in[376]`
-  path for a plain buffer and buffers the slice's scan output beside its pin.
-  It had not finished when this was written, so its result and the sign-off
-  on it are not in.
-- Flat timing fails setup at SS by 25.2 ps on the same `pass_in[376]` path and
-  the partition window check at SS (below). Hold passes at FF (+10.8 ps) and
-  SS (+17.9 ps), and `shift` mode passes at both corners.
+- `xtc_slice` and `xtc_estimator`: SIGNOFF PASS (28 checks each) at commit
+  7cc95f4, with the clean run's slack (+21.2 / +10.1 ps and +36.4 / +16.9 ps),
+  now against port budgets of -56 ps at every corner. Their release bars pass
+  (29 checks).
+- `xtc_top`: SIGNOFF PASS (29 checks) at commit 84b6255, with setup +18.9 ps
+  at SS and hold +11.7 ps, after the fix stage (`flow/xtc_top/fix.tcl`). Its
+  first sign-off, on the clock stage's database, missed setup at SS by 3.0 ps
+  on `pass_in[376]` and 3.9 ps on `scan_out[20]`.
+- Flat timing passes setup (+21.2 ps at SS) and hold (+10.8 ps at FF) in
+  `func` and `shift` mode, and fails its partition window check at SS: the top
+  launches into `u_slice3` up to 61.5 ps and into `u_estimator` up to 50.7 ps
+  before their port registers' mean, against the 50 ps that the -56 ps budget
+  allows. At FF the widest window is 36.4 ps. `make flat-timing`, and with it
+  `make signoff`, therefore fails.
 - The project's other scripts pass on release 1.2: scan shift through all 42
   chains (11,859 flops), the four-state simulation, the targets (26 items:
-  insertion 459.5 ps, skew 78.2 ps at SS and 63.0 ps at FF, hold buffers
+  insertion 459.4 ps, skew 78.2 ps at SS and 63.0 ps at FF, hold buffers
   6.06% of the design), the model's self-checks and the `pass_done` probe.
 
-Not run on release 1.2: the top's release bars and DRC draws 2 and 3, and
-the hand-off views. Releases 1.0 and 1.1 stay signed off as described below.
+The top's release bars and DRC draw 2 were running when this was written, and
+draw 3 and the hand-off views of release 1.2 were not run. Releases 1.0 and
+1.1 stay signed off as described below.
 
 ## Targets and results
 
 Figures come from the release 1.2 build of `runs/release_1_2.rst` (sign-off
-of each level at commit 7cc95f4), except where a row names the clean run of
+of the partitions at commit 7cc95f4 and of the top at 84b6255), except where a row names the clean run of
 release 1.0. Figures that involve a memory pin rest on the memories'
 typical-only views and are estimates.
 
@@ -58,10 +56,10 @@ typical-only views and are estimates.
 |---|---|---|---|
 | throughput | 64 samples a cycle | 64 | top bench `workload`, `signoff run signoff/xtc_top.toml` |
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | same run |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +36.4 ps, top -3.9 ps (missed); flat -25.2 ps (missed) | `signoff run` of each level; `make flat-timing` |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +36.4 ps, top +18.9 ps; flat +21.2 ps | `signoff run` of each level; `make flat-timing` |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +16.9 ps, top +11.7 ps; flat +10.8 ps at FF | same runs |
-| partition budgets | hold fixed by each partition against the top's launch window | -56 ps at every corner; the built window needs -43 ps at FF (met) and -68 ps at SS (missed) | `make flat-timing`, `windows.csv` |
-| insertion delay, pin to any sink | at most 600 ps | 459.5 ps at SS | `make targets` |
+| partition budgets | hold fixed by each partition against the top's launch window | -56 ps at every corner; the built window needs -43 ps at FF (met) and -68 ps at SS (missed, listed below) | `make flat-timing`, `windows.csv` |
+| insertion delay, pin to any sink | at most 600 ps | 459.4 ps at SS | `make targets` |
 | skew across all core-clock flops | at most 100 ps | 78.2 ps at SS, 63.0 ps at FF | `make targets` |
 | hold buffers | under 10% of cell area | 6.06% of the design (top's own cells 14.44%, slice 3.95%, estimator 7.13%) | `make targets` |
 | SLVT cells | at most 28% | 0% at every level | `make targets` |
@@ -70,21 +68,18 @@ typical-only views and are estimates.
 | static IR drop | at most 3% per rail (0.5% a partition, 2.5% top) | slice 0.29%/0.32%, estimator 0.38%/0.30%, top 2.11%/1.78% (VDD/VSS) | `signoff run` `ir` of each level |
 | power (TT, workload) | | slice 18.97 mW, estimator 27.42 mW, top 121.38 mW with its partitions | `signoff run` `power` of each level |
 | die outline | about 2 to 1; slice at most 6,300 um2, estimator 10,810 um2, top 51,000 um2 | top 310.662 x 162.54 um (1.91 to 1, 50,495 um2), slice 6,236 um2, estimator 10,703 um2 | `signoff run` `goals` of each level |
-| cells | about 109,000 placed cells, 13 memories | 136,277 placed standard cells (top 16,496, slice 22,041 each, estimator 31,617) and 13 memories | `make targets` |
+| cells | about 109,000 placed cells, 13 memories | 136,278 placed standard cells (top 16,497, slice 22,041 each, estimator 31,617) and 13 memories | `make targets` |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 and 19, slice (own bench) 29 and 19, estimator 27 and 20 (clean run) | `signoff run` `mutants` of each level |
 | coverage | 90% of lines and branches | top 100% / 100%, slice 100% / 100%, estimator 100% / 100% | `signoff run` `coverage` of each level |
 
 ## Open items and weaknesses
 
-- The top misses setup at SS (3.0 and 3.9 ps at sign-off, 25.2 ps in flat
-  timing). The `pass_in[376]` path runs through three hold buffers into a
-  pass-through register whose clock arrives early. The `scan_out[20]` path is
-  a slice's scan output in functional mode. The clock stage, timing both on
-  its own extraction and reference register, reported them met. The fix
-  stage above is meant to close both; it has not been judged yet.
+- The top's last two setup misses were closed by cells named in the fix
+  stage, not by a repair that the clock stage finds itself. The clock stage
+  times with the flow's reference register and read both paths as met.
 - The partitions' port budget of -56 ps holds the built window at FF (36.4 ps
   at the widest, so -43 ps is needed) but not at SS, where the top launches
-  into `u_slice3` 61.4 ps before its port registers' mean, so -68 ps is
+  into `u_slice3` 61.5 ps before its port registers' mean, so -68 ps is
   needed. A partition closed again against -56 ps can therefore meet its own
   sign-off and miss hold first in flat timing at SS. As built, flat hold at SS
   passes with +17.9 ps. The windows were not measured at TT.
@@ -128,9 +123,10 @@ typical-only views and are estimates.
 ## Release 1.2
 
 Release 1.2 is a new layout of every level, built from an empty build folder
-and signed off level by level at commit 7cc95f4 (`runs/release_1_2.rst`). Its
-top is not signed off yet (see Status). It differs from release 1.1 in three
-ways.
+(`runs/release_1_2.rst`). The partitions were signed off at commit 7cc95f4 and
+the top at 84b6255, after a fix stage that swaps one hold buffer on
+`pass_in[376]` for a plain buffer and buffers a slice's scan output beside its
+pin. It differs from release 1.1 in three ways.
 
 - The AXI slave answers a transfer that a core reset catches with SLVERR and
   read data 0 from the first `axi_clk` edge after `rst_n` is sampled low. Its
