@@ -564,7 +564,4 @@ What sign-off leaves unchecked
 * No timing check relates a pattern memory's write clock to its read clock. A
   read clocked up to 70 ps after a write of the same word is assumed to return
   the old or the new word.
-* The Liberty view of ``xtc_top`` reports its clock pin's tree delays out of
-  order (the minimum above the maximum). Time the block with propagated clocks
-  and the arcs as given, not with ideal clocks.
 

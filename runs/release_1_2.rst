@@ -271,9 +271,10 @@ widest).
 What was not checked
 ====================
 
-* The top's release bars and DRC draw 2 were still running when this record
-  was written. DRC draw 3 and the hand-off views (``make views``) were not run
-  on release 1.2. The top's scan shift simulation passed after the fix (42
+* The top's release bars (30 checks) and DRC draw 2 passed at 84b6255, and
+  ``make views`` at 13c56e1 passed ``check-gds`` (11 checks) and
+  ``check-liberty`` (``check-liberty-fails`` fails the swapped view). DRC
+  draw 3 was still running when this record was written. The top's scan shift simulation passed after the fix (42
   chains, 11,859 flops), and so did the targets (26 items).
 * DRC ran on sampled windows only.
 * The memories' timing and power rest on typical-only views and are

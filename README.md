@@ -41,9 +41,12 @@ launch window at SS.** Every level was built again from an empty build folder
   insertion 459.4 ps, skew 78.2 ps at SS and 63.0 ps at FF, hold buffers
   6.06% of the design), the model's self-checks and the `pass_done` probe.
 
-The top's release bars and DRC draw 2 were running when this was written, and
-draw 3 and the hand-off views of release 1.2 were not run. Releases 1.0 and
-1.1 stay signed off as described below.
+The top's release bars pass (`signoff run --release`, 30 checks) and so does
+its DRC draw 2 (`--seed 2`), both at 84b6255. `make views` wrote release
+1.2's hand-off views to `build/views/1.2` at 13c56e1, and `make check-gds`
+(11 checks) and `make check-liberty` pass on them; the partitions' resolved
+constraints carry the -56 ps budgets. DRC draw 3 was running when this was
+written. Releases 1.0 and 1.1 stay signed off as described below.
 
 ## Targets and results
 
