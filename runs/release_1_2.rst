@@ -274,7 +274,7 @@ What was not checked
 * The top's release bars (30 checks) and DRC draw 2 passed at 84b6255, and
   ``make views`` at 13c56e1 passed ``check-gds`` (11 checks) and
   ``check-liberty`` (``check-liberty-fails`` fails the swapped view). DRC
-  draw 3 was still running when this record was written. The top's scan shift simulation passed after the fix (42
+  draw 3 passed too, so three draws of 109 of the top's 544 windows pass. The top's scan shift simulation passed after the fix (42
   chains, 11,859 flops), and so did the targets (26 items).
 * DRC ran on sampled windows only.
 * The memories' timing and power rest on typical-only views and are

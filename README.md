@@ -45,8 +45,8 @@ The top's release bars pass (`signoff run --release`, 30 checks) and so does
 its DRC draw 2 (`--seed 2`), both at 84b6255. `make views` wrote release
 1.2's hand-off views to `build/views/1.2` at 13c56e1, and `make check-gds`
 (11 checks) and `make check-liberty` pass on them; the partitions' resolved
-constraints carry the -56 ps budgets. DRC draw 3 was running when this was
-written. Releases 1.0 and 1.1 stay signed off as described below.
+constraints carry the -56 ps budgets. DRC draw 3 (`--seed 3`) passes as well.
+Releases 1.0 and 1.1 stay signed off as described below.
 
 ## Targets and results
 
@@ -91,7 +91,7 @@ typical-only views and are estimates.
 - `reset_meets_axi` does not cover a request accepted at the very edge at
   which the core reset reaches the slave, an answer held across the reset by
   back-pressure, or how soon ready rises after the reset.
-- DRC samples windows at every level: one draw of 109 of the top's 544
+- DRC samples windows at every level: three draws of 109 of the top's 544
   windows in release 1.2, and three of 36 windows of each partition (70 in
   the slice, 112 in the estimator) in the clean run. An error outside the
   drawn windows would not be seen.
