@@ -419,6 +419,11 @@ in shift mode only, because the top's functional mode cuts the paths into the
 partitions' scan inputs. These figures come from ``make flat-timing`` of the
 clean run (``make signoff`` at commit 3870ddf).
 
+In release 1.2, flat timing finds the top's launch window into ``u_slice3``
+at SS wider than the -56 ps budget allows (see the plan, Port budgets), while
+hold through every port group still passes. Release 1.2 is therefore not
+signed off.
+
 Power
 =====
 

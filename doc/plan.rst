@@ -597,7 +597,7 @@ corner, in the flow and at sign-off. Flat timing measures, at SS and FF, how
 far before a partition's port-register mean the top launches into it and how
 far after it the top captures from it, and fails where either exceeds 50 ps.
 At FF the built windows stay within it (36.4 ps at the widest in release 1.2).
-At SS the top launches into ``u_slice3`` up to 61.4 ps before its port
+At SS the top launches into ``u_slice3`` up to 61.5 ps before its port
 registers' mean, which needs -68 ps. A partition closed again against -56 ps
 can therefore pass its own sign-off and miss hold first in flat timing at SS.
 

@@ -9,7 +9,7 @@ level was built again from an empty build folder and signed off level by
 level. The partitions pass. The top's first sign-off missed setup at SS by
 3.0 and 3.9 ps; after a fix stage on its routed database it passes. Flat
 timing then passes setup and hold and fails only its partition window check
-at SS.
+at SS, so the release is not signed off.
 
 The AXI slave and the core reset
 ================================
@@ -64,7 +64,7 @@ clock arrival of the partition's port registers. It fails beyond 50 ps, the
 budget less the 6 ps that flat timing loses. ``make windows-fails`` runs it
 with a 5 ps limit on the final views and sees it fail.
 
-.. list-table:: Windows of flat timing, ``func`` mode (ps)
+.. list-table:: Windows of flat timing on the clock stage's database, before the fix stage, ``func`` mode (ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -266,7 +266,10 @@ output pin on the second. It routed the 4 changed nets to 0 violations in
 
 Flat timing after the fix still fails its window check at SS (``u_slice3``
 61.5 ps, ``u_estimator`` 50.7 ps), and passes it at FF (36.4 ps at the
-widest).
+widest). These are the release's windows. The earliest top launch at SS is
+378.1 ps from the clock pin and ``u_slice3``'s port registers lie at 439.6 ps.
+The miss stands in ``signoff/pending`` under ``flat-timing``, and release 1.2
+is not signed off.
 
 What was not checked
 ====================

@@ -18,9 +18,11 @@ channels.
 
 ## Status
 
-**Release 1.2: every level signs off. Flat timing misses only the partitions'
-launch window at SS.** Every level was built again from an empty build folder
-(`runs/release_1_2.rst`).
+**Release 1.2 is not signed off.** Flat timing, one of the sign-off scripts,
+fails its partition window check at SS, so `make flat-timing` and
+`make signoff` fail. The miss stands in `signoff/pending` under `flat-timing`.
+Every level gives SIGNOFF PASS, and the project's other scripts pass. Every
+level was built again from an empty build folder (`runs/release_1_2.rst`).
 
 - `xtc_slice` and `xtc_estimator`: SIGNOFF PASS (28 checks each) at commit
   7cc95f4, with the clean run's slack (+21.2 / +10.1 ps and +36.4 / +16.9 ps),
@@ -31,11 +33,11 @@ launch window at SS.** Every level was built again from an empty build folder
   first sign-off, on the clock stage's database, missed setup at SS by 3.0 ps
   on `pass_in[376]` and 3.9 ps on `scan_out[20]`.
 - Flat timing passes setup (+21.2 ps at SS) and hold (+10.8 ps at FF) in
-  `func` and `shift` mode, and fails its partition window check at SS: the top
-  launches into `u_slice3` up to 61.5 ps and into `u_estimator` up to 50.7 ps
-  before their port registers' mean, against the 50 ps that the -56 ps budget
-  allows. At FF the widest window is 36.4 ps. `make flat-timing`, and with it
-  `make signoff`, therefore fails.
+  `func` and `shift` mode, and fails its partition window check at SS. The
+  top launches into `u_slice3` up to 61.5 ps and into `u_estimator` up to
+  50.7 ps before their port registers' mean, against the 50 ps that the
+  -56 ps budget allows, so the budget needed is -68 ps. At FF the widest
+  window is 36.4 ps, so -43 ps is needed and the budget holds.
 - The project's other scripts pass on release 1.2: scan shift through all 42
   chains (11,859 flops), the four-state simulation, the targets (26 items:
   insertion 459.4 ps, skew 78.2 ps at SS and 63.0 ps at FF, hold buffers
@@ -61,7 +63,7 @@ typical-only views and are estimates.
 | latency, `dsp_data` to `dac_data` | at most 9 cycles | 8 | same run |
 | setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | slice +21.2 ps, estimator +36.4 ps, top +18.9 ps; flat +21.2 ps | `signoff run` of each level; `make flat-timing` |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +10.1 ps, estimator +16.9 ps, top +11.7 ps; flat +10.8 ps at FF | same runs |
-| partition budgets | hold fixed by each partition against the top's launch window | -56 ps at every corner; the built window needs -43 ps at FF (met) and -68 ps at SS (missed, listed below) | `make flat-timing`, `windows.csv` |
+| partition budgets | hold fixed by each partition against the top's launch window | -56 ps at every corner; met at FF, missed at SS (see Status) | `make flat-timing`, `windows.csv` |
 | insertion delay, pin to any sink | at most 600 ps | 459.4 ps at SS | `make targets` |
 | skew across all core-clock flops | at most 100 ps | 78.2 ps at SS, 63.0 ps at FF | `make targets` |
 | hold buffers | under 10% of cell area | 6.06% of the design (top's own cells 14.44%, slice 3.95%, estimator 7.13%) | `make targets` |
@@ -80,12 +82,11 @@ typical-only views and are estimates.
 - The top's last two setup misses were closed by cells named in the fix
   stage, not by a repair that the clock stage finds itself. The clock stage
   times with the flow's reference register and read both paths as met.
-- The partitions' port budget of -56 ps holds the built window at FF (36.4 ps
-  at the widest, so -43 ps is needed) but not at SS, where the top launches
-  into `u_slice3` 61.5 ps before its port registers' mean, so -68 ps is
-  needed. A partition closed again against -56 ps can therefore meet its own
-  sign-off and miss hold first in flat timing at SS. As built, flat hold at SS
-  passes with +17.9 ps. The windows were not measured at TT.
+- The partitions' port budget of -56 ps holds the built launch window at FF
+  but not at SS (see Status). A partition closed again against -56 ps can
+  therefore meet its own sign-off and miss hold first in flat timing at SS.
+  As built, flat hold at SS passes with +17.9 ps. The windows were not
+  measured at TT.
 - ID still reads release 0x02, so software cannot tell release 1.2's AXI
   slave from release 1.1's.
 - `reset_meets_axi` does not cover a request accepted at the very edge at
